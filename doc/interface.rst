@@ -274,10 +274,12 @@ Every packet starts with a header beat:
        23:16 the word address; beat 1 is word bits 63:0, beat 2 bits 127:64
 
 ``cfg_in_tlast`` must be 1 on the last beat of a packet and 0 on the others.
-A packet whose ``tlast`` comes early is answered with MALFORMED and changes
-nothing. A packet whose ``tlast`` is 0 on its last beat is answered with
-MALFORMED, and the beats that follow are dropped up to and including the next
-beat with ``tlast``. A header with an unknown opcode is answered with
+A packet whose ``tlast`` comes early ends at that beat, is answered with
+MALFORMED and changes nothing. A packet whose ``tlast`` is 0 on its last beat
+is answered with MALFORMED, and the beats that follow are dropped up to and
+including the next beat with ``tlast``, even where they form a whole packet,
+which then gets no response. Header bits that a command does not use are
+ignored. A header with an unknown opcode is answered with
 BAD_OPCODE and its beats are dropped through ``tlast``.
 
 Every packet gets exactly one response, and responses leave in packet order.
@@ -374,8 +376,32 @@ INSERT of flow index ``f`` with key ``K`` in slice ``s``:
    number of movers and ``t``.
 
 DELETE of ``f``: if the locator of ``f`` is not valid, NOT_FOUND. Otherwise the
-slot holding ``f`` in its bucket's pointer word is cleared (one table write
-cycle) and the locator is cleared. Counters are left as they are.
+valid slot holding ``f`` in the pointer word of its bank and bucket is cleared
+to all zeros (one table write cycle) and the locator is cleared. Counters are
+left as they are.
+
+A refused INSERT answers with bits 41:32 of the response at 0. QUERY of an
+unused flow index answers OK with bit 42 at 0 and bank 0.
+
+The locator entry of a flow is 78 bits, kept in the slice's two 2048x39
+locator SRAMs at the flow index (bits 38:0 in locator 0, bits 77:39 in
+locator 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry bits
+     - field
+   * - 0
+     - valid
+   * - 2:1
+     - current bank
+   * - 15:3, 28:16, 41:29, 54:42
+     - ``idx[0]`` to ``idx[3]``
+   * - 66:55
+     - fingerprint
+   * - 77:67
+     - 0
 
 PRESET writes one counter word in both copies (one table write cycle) and
 changes nothing else. It lets the control plane rebuild a cleared slice with
