@@ -514,7 +514,7 @@ Slice ports
      - READ: counter of bank ``b`` at offset ``upd_offset[b]``, at ``[4b+3:4b]``
    * - ``upd_rsp_ptr[463:0]``
      - out
-     - READ: pointer word of bank ``b``
+     - READ: pointer word of bank ``b`` at ``[116b+115:116b]``
    * - ``upd_rsp_fail[15:0]``
      - out
      - BIST: fail bit per SRAM, ``8*copy + 4*kind + bank``
