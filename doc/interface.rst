@@ -93,7 +93,7 @@ Top-level ports
    * - ``cfg_out_tvalid``, ``cfg_out_tlast``
      - out
      - cfg
-     - a response beat is offered; ``tlast`` is 1 with every beat
+     - a response beat is offered; ``cfg_out_tlast`` equals ``cfg_out_tvalid``, since every response is one beat
    * - ``cfg_out_tready``
      - in
      - cfg
@@ -446,6 +446,8 @@ Where requests meet
    * - core reset alone
      - lanes not ready; commands in the FIFOs and their responses are lost;
        a response beat already on ``cfg_out`` stays there until taken
+   * - core reset while a packet's beats arrive
+     - the packet is dropped through its ``tlast`` and gets no response
    * - configuration reset alone
      - both FIFOs are emptied; a command that the engine had already taken
        runs to its end, and its response is dropped

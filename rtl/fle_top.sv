@@ -1,0 +1,401 @@
+// Flow lookup engine top level
+
+module fle_top
+  import fle_top_pkg::*;
+(
+  input  logic            core_clk,
+  input  logic            cfg_clk,
+  input  logic            core_rst_n,
+  input  logic            cfg_rst_n,
+
+  input  logic [7:0]      key_valid,
+  output logic [7:0]      key_ready,
+  input  logic [2559:0]   key_flow,
+  input  logic [127:0]    key_tag,
+  output logic [7:0]      res_valid,
+  output logic [7:0]      res_hit,
+  output logic [103:0]    res_flow_id,
+  output logic [127:0]    res_tag,
+
+  input  logic [63:0]     cfg_in_tdata,
+  input  logic            cfg_in_tvalid,
+  input  logic            cfg_in_tlast,
+  output logic            cfg_in_tready,
+  output logic [63:0]     cfg_out_tdata,
+  output logic            cfg_out_tvalid,
+  output logic            cfg_out_tlast,
+  input  logic            cfg_out_tready,
+
+  input  logic            scan_en,
+  input  logic            test_mode,
+  input  logic [35:0]     scan_in,
+  output logic [35:0]     scan_out
+);
+
+  logic [4:0]   core_srst_n;
+  logic         cfg_srst_n;
+  logic         core_hold;
+  logic         core_flush;
+  logic         cfg_hold;
+  logic         cfg_flush;
+
+  command_t     cmd_load;
+  command_t     cmd_wdata;
+  logic         cmd_push;
+  logic         cmd_full;
+  logic         cmd_pop;
+  logic         cmd_empty;
+  command_t     cmd_rdata;
+
+  logic         rsp_push;
+  logic [63:0]  rsp_wdata;
+  logic         rsp_full;
+  logic         rsp_pop;
+  logic         rsp_empty;
+  logic [63:0]  rsp_rdata;
+
+  logic [639:0] seed_value;
+  logic         req_valid;
+  logic [1:0]   req_slice;
+  logic [2:0]   req_op;
+  logic [31:0]  req_addr;
+  logic [19:0]  req_offset;
+  logic [3:0]   req_mask;
+  logic [511:0] req_wdata;
+
+  logic         loc_valid;
+  logic [1:0]   loc_slice;
+  logic         loc_write;
+  logic [10:0]  loc_addr;
+  locator_t     loc_wdata;
+  logic         loc_rdata_valid;
+  locator_t     loc_rdata;
+  logic         seq_start;
+  logic         seq_march;
+  logic [3:0]   seq_mask;
+  logic         seq_done;
+  logic [1:0]   seq_fail;
+
+  // Slice request registers, north side
+  logic [3:0]   upd_valid_q;
+  logic [2:0]   upd_op_q [4];
+  logic [31:0]  upd_addr_q [4];
+  logic [19:0]  upd_offset_q [4];
+  logic [3:0]   upd_mask_q [4];
+  logic [511:0] upd_wdata_q [4];
+
+  // Slice answers and their registers
+  logic [3:0]   upd_ready;
+  logic [3:0]   upd_rsp_valid;
+  logic [15:0]  upd_rsp_counter [4];
+  logic [463:0] upd_rsp_ptr [4];
+  logic [15:0]  upd_rsp_fail [4];
+  logic [3:0]   upd_ready_q;
+  logic [3:0]   upd_rsp_valid_q;
+  logic [15:0]  upd_rsp_counter_q [4];
+  logic [463:0] upd_rsp_ptr_q [4];
+  logic [15:0]  upd_rsp_fail_q [4];
+  logic [15:0]  agent_counter;
+  logic [463:0] agent_ptr;
+  logic [15:0]  agent_fail;
+
+  logic [21:0]  slice_flow_id [4];
+
+  // Reset synchronizers, core copy 0 for the top and copies 1 to 4 for the slices
+  fle_reset_sync #(.COPIES(5)) u_core_reset (
+    .clk        (core_clk),
+    .rst_n_async(core_rst_n),
+    .srst_n     (core_srst_n)
+  );
+
+  fle_reset_sync #(.COPIES(1)) u_cfg_reset (
+    .clk        (cfg_clk),
+    .rst_n_async(cfg_rst_n),
+    .srst_n     (cfg_srst_n)
+  );
+
+  fle_reset_bridge u_fifo_reset (
+    .core_clk   (core_clk),
+    .core_srst_n(core_srst_n[0]),
+    .core_hold  (core_hold),
+    .core_flush (core_flush),
+    .cfg_clk    (cfg_clk),
+    .cfg_srst_n (cfg_srst_n),
+    .cfg_hold   (cfg_hold),
+    .cfg_flush  (cfg_flush)
+  );
+
+  // Configuration side
+  fle_cfg_decoder u_decoder (
+    .clk      (cfg_clk),
+    .srst_n   (cfg_srst_n),
+    .hold     (cfg_hold),
+    .tdata    (cfg_in_tdata),
+    .tvalid   (cfg_in_tvalid),
+    .tlast    (cfg_in_tlast),
+    .tready   (cfg_in_tready),
+    .fifo_load(cmd_load),
+    .fifo_data(cmd_wdata),
+    .fifo_push(cmd_push),
+    .fifo_full(cmd_full)
+  );
+
+  fle_fifo_async #(.WIDTH(COMMAND_BITS), .DEPTH(4)) u_cmd_fifo (
+    .wr_clk  (cfg_clk),
+    .wr_flush(cfg_flush),
+    .wr_load (cmd_load),
+    .wr_data (cmd_wdata),
+    .wr_push (cmd_push),
+    .wr_full (cmd_full),
+    .rd_clk  (core_clk),
+    .rd_flush(core_flush),
+    .rd_pop  (cmd_pop),
+    .rd_empty(cmd_empty),
+    .rd_data (cmd_rdata)
+  );
+
+  fle_fifo_async #(.WIDTH(64), .DEPTH(4)) u_rsp_fifo (
+    .wr_clk  (core_clk),
+    .wr_flush(core_flush),
+    .wr_load ({64{rsp_push}}),
+    .wr_data (rsp_wdata),
+    .wr_push (rsp_push),
+    .wr_full (rsp_full),
+    .rd_clk  (cfg_clk),
+    .rd_flush(cfg_flush),
+    .rd_pop  (rsp_pop),
+    .rd_empty(rsp_empty),
+    .rd_data (rsp_rdata)
+  );
+
+  fle_cfg_output u_output (
+    .clk       (cfg_clk),
+    .srst_n    (cfg_srst_n),
+    .hold      (cfg_hold),
+    .fifo_empty(rsp_empty),
+    .fifo_data (rsp_rdata),
+    .fifo_pop  (rsp_pop),
+    .tdata     (cfg_out_tdata),
+    .tvalid    (cfg_out_tvalid),
+    .tready    (cfg_out_tready)
+  );
+
+  assign cfg_out_tlast = cfg_out_tvalid;
+
+  // Update engine and locators
+  fle_engine u_engine (
+    .clk              (core_clk),
+    .srst_n           (core_srst_n[0]),
+    .hold             (core_hold),
+    .cmd_empty        (cmd_empty),
+    .cmd_data         (cmd_rdata),
+    .cmd_pop          (cmd_pop),
+    .rsp_full         (rsp_full),
+    .rsp_push         (rsp_push),
+    .rsp_data         (rsp_wdata),
+    .seed_value       (seed_value),
+    .req_valid        (req_valid),
+    .req_slice        (req_slice),
+    .req_op           (req_op),
+    .req_addr         (req_addr),
+    .req_offset       (req_offset),
+    .req_mask         (req_mask),
+    .req_wdata        (req_wdata),
+    .agent_ready      (upd_ready_q),
+    .agent_rsp_valid  (|upd_rsp_valid_q),
+    .agent_rsp_counter(agent_counter),
+    .agent_rsp_ptr    (agent_ptr),
+    .agent_rsp_fail   (agent_fail),
+    .loc_valid        (loc_valid),
+    .loc_slice        (loc_slice),
+    .loc_write        (loc_write),
+    .loc_addr         (loc_addr),
+    .loc_wdata        (loc_wdata),
+    .loc_rdata_valid  (loc_rdata_valid),
+    .loc_rdata        (loc_rdata),
+    .seq_start        (seq_start),
+    .seq_march        (seq_march),
+    .seq_mask         (seq_mask),
+    .seq_done         (seq_done),
+    .seq_fail         (seq_fail)
+  );
+
+  fle_locator u_locator (
+    .clk            (core_clk),
+    .srst_n         (core_srst_n[0]),
+    .scan_en        (scan_en),
+    .access_valid   (loc_valid),
+    .access_slice   (loc_slice),
+    .access_write   (loc_write),
+    .access_addr    (loc_addr),
+    .access_wdata   (loc_wdata),
+    .rdata_valid    (loc_rdata_valid),
+    .rdata          (loc_rdata),
+    .seq_start      (seq_start),
+    .seq_march      (seq_march),
+    .seq_mask       (seq_mask),
+    .seq_done       (seq_done),
+    .seq_fail       (seq_fail)
+  );
+
+  // Register requests per slice
+  always_ff @(posedge core_clk) begin
+    if (!core_srst_n[0]) begin
+      upd_valid_q <= '0;
+    end else begin
+      upd_valid_q <= req_valid ? 4'b0001 << req_slice : 4'b0000;
+    end
+  end
+
+  // Request data needs no enable because a slice reads it only with its valid bit
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < 4; s++) begin
+      upd_op_q[s] <= req_op;
+      upd_addr_q[s] <= req_addr;
+      upd_offset_q[s] <= req_offset;
+      upd_mask_q[s] <= req_mask;
+      upd_wdata_q[s] <= req_wdata;
+    end
+  end
+
+  // Register answers. A slice drives zero data outside its response pulse, so the four are ORed.
+  always_ff @(posedge core_clk) begin
+    upd_ready_q <= upd_ready;
+    upd_rsp_valid_q <= upd_rsp_valid;
+    for (int s = 0; s < 4; s++) begin
+      upd_rsp_counter_q[s] <= upd_rsp_counter[s];
+      upd_rsp_ptr_q[s] <= upd_rsp_ptr[s];
+      upd_rsp_fail_q[s] <= upd_rsp_fail[s];
+    end
+  end
+
+  assign agent_counter = upd_rsp_counter_q[0] | upd_rsp_counter_q[1] | upd_rsp_counter_q[2] | upd_rsp_counter_q[3];
+  assign agent_ptr = upd_rsp_ptr_q[0] | upd_rsp_ptr_q[1] | upd_rsp_ptr_q[2] | upd_rsp_ptr_q[3];
+  assign agent_fail = upd_rsp_fail_q[0] | upd_rsp_fail_q[1] | upd_rsp_fail_q[2] | upd_rsp_fail_q[3];
+
+  // Slices
+  fle_slice u_slice0 (
+    .core_clk       (core_clk),
+    .core_srst_n    (core_srst_n[1]),
+    .key_valid      (key_valid[1:0]),
+    .key_ready      (key_ready[1:0]),
+    .key_flow       (key_flow[639:0]),
+    .key_tag        (key_tag[31:0]),
+    .res_valid      (res_valid[1:0]),
+    .res_hit        (res_hit[1:0]),
+    .res_flow_id    (slice_flow_id[0]),
+    .res_tag        (res_tag[31:0]),
+    .seed_value     (seed_value[159:0]),
+    .upd_valid      (upd_valid_q[0]),
+    .upd_ready      (upd_ready[0]),
+    .upd_op         (upd_op_q[0]),
+    .upd_addr       (upd_addr_q[0]),
+    .upd_offset     (upd_offset_q[0]),
+    .upd_mask       (upd_mask_q[0]),
+    .upd_wdata      (upd_wdata_q[0]),
+    .upd_rsp_valid  (upd_rsp_valid[0]),
+    .upd_rsp_counter(upd_rsp_counter[0]),
+    .upd_rsp_ptr    (upd_rsp_ptr[0]),
+    .upd_rsp_fail   (upd_rsp_fail[0]),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in[7:0]),
+    .scan_out       (scan_out[7:0])
+  );
+
+  fle_slice u_slice1 (
+    .core_clk       (core_clk),
+    .core_srst_n    (core_srst_n[2]),
+    .key_valid      (key_valid[3:2]),
+    .key_ready      (key_ready[3:2]),
+    .key_flow       (key_flow[1279:640]),
+    .key_tag        (key_tag[63:32]),
+    .res_valid      (res_valid[3:2]),
+    .res_hit        (res_hit[3:2]),
+    .res_flow_id    (slice_flow_id[1]),
+    .res_tag        (res_tag[63:32]),
+    .seed_value     (seed_value[319:160]),
+    .upd_valid      (upd_valid_q[1]),
+    .upd_ready      (upd_ready[1]),
+    .upd_op         (upd_op_q[1]),
+    .upd_addr       (upd_addr_q[1]),
+    .upd_offset     (upd_offset_q[1]),
+    .upd_mask       (upd_mask_q[1]),
+    .upd_wdata      (upd_wdata_q[1]),
+    .upd_rsp_valid  (upd_rsp_valid[1]),
+    .upd_rsp_counter(upd_rsp_counter[1]),
+    .upd_rsp_ptr    (upd_rsp_ptr[1]),
+    .upd_rsp_fail   (upd_rsp_fail[1]),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in[15:8]),
+    .scan_out       (scan_out[15:8])
+  );
+
+  fle_slice u_slice2 (
+    .core_clk       (core_clk),
+    .core_srst_n    (core_srst_n[3]),
+    .key_valid      (key_valid[5:4]),
+    .key_ready      (key_ready[5:4]),
+    .key_flow       (key_flow[1919:1280]),
+    .key_tag        (key_tag[95:64]),
+    .res_valid      (res_valid[5:4]),
+    .res_hit        (res_hit[5:4]),
+    .res_flow_id    (slice_flow_id[2]),
+    .res_tag        (res_tag[95:64]),
+    .seed_value     (seed_value[479:320]),
+    .upd_valid      (upd_valid_q[2]),
+    .upd_ready      (upd_ready[2]),
+    .upd_op         (upd_op_q[2]),
+    .upd_addr       (upd_addr_q[2]),
+    .upd_offset     (upd_offset_q[2]),
+    .upd_mask       (upd_mask_q[2]),
+    .upd_wdata      (upd_wdata_q[2]),
+    .upd_rsp_valid  (upd_rsp_valid[2]),
+    .upd_rsp_counter(upd_rsp_counter[2]),
+    .upd_rsp_ptr    (upd_rsp_ptr[2]),
+    .upd_rsp_fail   (upd_rsp_fail[2]),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in[23:16]),
+    .scan_out       (scan_out[23:16])
+  );
+
+  fle_slice u_slice3 (
+    .core_clk       (core_clk),
+    .core_srst_n    (core_srst_n[4]),
+    .key_valid      (key_valid[7:6]),
+    .key_ready      (key_ready[7:6]),
+    .key_flow       (key_flow[2559:1920]),
+    .key_tag        (key_tag[127:96]),
+    .res_valid      (res_valid[7:6]),
+    .res_hit        (res_hit[7:6]),
+    .res_flow_id    (slice_flow_id[3]),
+    .res_tag        (res_tag[127:96]),
+    .seed_value     (seed_value[639:480]),
+    .upd_valid      (upd_valid_q[3]),
+    .upd_ready      (upd_ready[3]),
+    .upd_op         (upd_op_q[3]),
+    .upd_addr       (upd_addr_q[3]),
+    .upd_offset     (upd_offset_q[3]),
+    .upd_mask       (upd_mask_q[3]),
+    .upd_wdata      (upd_wdata_q[3]),
+    .upd_rsp_valid  (upd_rsp_valid[3]),
+    .upd_rsp_counter(upd_rsp_counter[3]),
+    .upd_rsp_ptr    (upd_rsp_ptr[3]),
+    .upd_rsp_fail   (upd_rsp_fail[3]),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in[31:24]),
+    .scan_out       (scan_out[31:24])
+  );
+
+  // Flow IDs carry the slice number on a hit
+  for (genvar n = 0; n < 8; n++) begin : g_flow_id
+    assign res_flow_id[13*n +: 13] = {res_hit[n] ? 2'(n / 2) : 2'b00, slice_flow_id[n / 2][11*(n % 2) +: 11]};
+  end
+
+  // The top's own chains are stitched in layout
+  assign scan_out[35:32] = '0;
+
+endmodule
