@@ -1,0 +1,1713 @@
+// Flow lookup engine testbench
+`timescale 1ns/1ps
+
+module fle_tb;
+
+  import fle_model_pkg::*;
+
+  localparam int LANES = 8;
+  localparam int SLICES = 4;
+  localparam int LATENCY = 8;
+  localparam int READ_EDGE = 3;
+  localparam int RESULT_WAIT = 16;
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int CFG_RESET_CYCLES = 8;
+  localparam int TABLE_CLEAR_CYCLES = 256;
+  localparam int ERROR_LIMIT = 20;
+  localparam int POOL_LIMIT = 256;
+  localparam real CFG_PERIOD_NS = 2.0;
+  localparam real CFG_SAMPLE_NS = 0.1;
+
+  // A reset reaches the lanes and the cfg ports through synchronizers and a
+  // pipeline, so keys and beats taken this soon after its assertion may be lost.
+  localparam int CORE_REACH_CYCLES = 12;
+  localparam int CFG_REACH_CYCLES = 6;
+
+  localparam logic [31:0] HASH_POLY [5] = '{32'h04C11DB7, 32'h1EDC6F41, 32'h741B8CD7,
+                                           32'h814141AB, 32'hA833982B};
+
+  // Run settings
+  string test_name;
+  int unsigned seed;
+  real core_period_ns;
+  real watchdog_ns;
+  bit clocks_running = 1'b0;
+
+  // DUT ports
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic core_rst_n;
+  logic cfg_rst_n;
+  logic [7:0] key_valid;
+  wire [7:0] key_ready;
+  logic [2559:0] key_flow;
+  logic [127:0] key_tag;
+  wire [7:0] res_valid;
+  wire [7:0] res_hit;
+  wire [103:0] res_flow_id;
+  wire [127:0] res_tag;
+  logic [63:0] cfg_in_tdata;
+  logic cfg_in_tvalid;
+  logic cfg_in_tlast;
+  wire cfg_in_tready;
+  wire [63:0] cfg_out_tdata;
+  wire cfg_out_tvalid;
+  wire cfg_out_tlast;
+  logic cfg_out_tready;
+  logic scan_en;
+  logic test_mode;
+  logic [35:0] scan_in;
+  wire [35:0] scan_out;
+
+  fle_top dut (
+    .core_clk      (core_clk),
+    .cfg_clk       (cfg_clk),
+    .core_rst_n    (core_rst_n),
+    .cfg_rst_n     (cfg_rst_n),
+    .key_valid     (key_valid),
+    .key_ready     (key_ready),
+    .key_flow      (key_flow),
+    .key_tag       (key_tag),
+    .res_valid     (res_valid),
+    .res_hit       (res_hit),
+    .res_flow_id   (res_flow_id),
+    .res_tag       (res_tag),
+    .cfg_in_tdata  (cfg_in_tdata),
+    .cfg_in_tvalid (cfg_in_tvalid),
+    .cfg_in_tlast  (cfg_in_tlast),
+    .cfg_in_tready (cfg_in_tready),
+    .cfg_out_tdata (cfg_out_tdata),
+    .cfg_out_tvalid(cfg_out_tvalid),
+    .cfg_out_tlast (cfg_out_tlast),
+    .cfg_out_tready(cfg_out_tready),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Clocks
+  initial begin
+    wait (clocks_running);
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // Start cfg_clk off the core edges so that the two clocks drift past each other.
+  initial begin
+    wait (clocks_running);
+    #0.29;
+    forever #(CFG_PERIOD_NS / 2.0) cfg_clk = ~cfg_clk;
+  end
+
+  // Reporting
+
+  int errors = 0;
+  bit finishing = 1'b0;
+
+  function automatic void note(string message);
+    $display("[%s] %t  %s", test_name, $realtime, message);
+  endfunction
+
+  bit stop_requested = 1'b0;
+
+  // Stop through a process of its own, since finish_run reports through fail
+  // and the sign-off build rejects recursive functions.
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR [%s] %t  %s", test_name, $realtime, message);
+    if (errors >= ERROR_LIMIT && !finishing) begin
+      $display("[%s] stopping after %0d errors", test_name, errors);
+      stop_requested = 1'b1;
+    end
+  endfunction
+
+  // Random numbers
+
+  logic [63:0] rng_state;
+
+  function automatic logic [63:0] rand64();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state;
+  endfunction
+
+  function automatic int rand_below(int limit);
+    return int'(rand64() % 64'(limit));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return rand_below(100) < percent;
+  endfunction
+
+  function automatic logic [319:0] random_key();
+    logic [319:0] key;
+    for (int w = 0; w < 5; w++) key[64*w +: 64] = rand64();
+    return key;
+  endfunction
+
+  // Reference state
+
+  // states[0] holds the tables as of the last answered command, and each later
+  // entry adds one command in flight. A lookup may see any of them.
+  fle_model states[$];
+
+  typedef struct {
+    logic [63:0] beat;
+    logic [7:0]  opcode;
+    int          slice;
+    int          writes;
+    realtime     last_beat_ns;
+    bit          optional;
+    bit          dropped;
+    realtime     drop_ns;
+    bit          maintenance;
+  } response_t;
+
+  response_t expected[$];
+
+  logic [159:0] slice_seeds [SLICES];
+  logic [319:0] pool [SLICES][$];
+
+  function automatic fle_model fresh_model();
+    fle_model model = new();
+    model.core_reset();
+    return model;
+  endfunction
+
+  function automatic fle_model ahead();
+    return states[states.size() - 1];
+  endfunction
+
+  function automatic bit index_in_use(int slice, logic [10:0] index);
+    logic [77:0] entry = ahead().locator(slice, index);
+    return entry[0];
+  endfunction
+
+  function automatic void add_to_pool(int slice, logic [319:0] key);
+    pool[slice].push_back(key);
+    if (pool[slice].size() > POOL_LIMIT) void'(pool[slice].pop_front());
+  endfunction
+
+  function automatic int mandatory_outstanding();
+    int count = 0;
+    foreach (expected[i]) if (!expected[i].optional && !expected[i].dropped) count++;
+    return count;
+  endfunction
+
+  // Counters and figures
+
+  longint core_edge = 0;
+  longint keys_accepted = 0;
+  longint results_checked = 0;
+  longint hits_seen = 0;
+  int commands_framed = 0;
+  int responses_seen = 0;
+  int movers_total = 0;
+  int status_count [256];
+  int worst_latency = 0;
+  int insert_cycles_worst = -1;
+  bit reset_in_run = 1'b0;
+  bit stalls_uncertain = 1'b0;
+  longint lane_stalls [LANES];
+  longint slice_writes [SLICES];
+
+  // Lanes: stimulus
+
+  int lane_duty = 0;
+  int lane_hit_share = 0;
+  int lane_same_key_share = 10;
+  logic [15:0] lane_tag [LANES];
+
+  // The odd lane of a slice keeps offering a newly inserted key until it hits.
+  bit probe_enabled = 1'b0;
+  logic [SLICES-1:0] probe_active = '0;
+  logic [319:0] probe_key [SLICES];
+  logic [12:0] probe_flow [SLICES];
+  realtime probe_last_beat [SLICES];
+
+  function automatic void drive_lane(int lane);
+    int slice = lane / 2;
+    logic [319:0] key;
+    bit valid = 1'b0;
+
+    if (probe_active[slice] && lane % 2 == 1) begin
+      valid = 1'b1;
+      key = probe_key[slice];
+    end else if (lane_duty > 0 && chance(lane_duty)) begin
+      valid = 1'b1;
+      if (lane % 2 == 1 && key_valid[lane-1] && chance(lane_same_key_share))
+        key = key_flow[320*(lane-1) +: 320];
+      else if (pool[slice].size() > 0 && chance(lane_hit_share))
+        key = pool[slice][rand_below(pool[slice].size())];
+      else
+        key = random_key();
+    end
+
+    key_valid[lane] = valid;
+    if (valid) begin
+      key_flow[320*lane +: 320] = key;
+      key_tag[16*lane +: 16] = lane_tag[lane];
+      lane_tag[lane] = lane_tag[lane] + 16'd1;
+    end
+  endfunction
+
+  // Drive and sample on the falling edge. Every DUT output is then steady, and
+  // the inputs just driven are the ones the next rising edge takes.
+  always @(negedge core_clk) begin
+    for (int lane = 0; lane < LANES; lane++) drive_lane(lane);
+    monitor_core();
+  end
+
+  // Lanes: monitor
+
+  typedef struct {
+    logic [319:0] key;
+    logic [15:0]  tag;
+    longint       accept_edge;
+    realtime      accept_ns;
+    bit           optional;
+    bit           predicted;
+    int           option_count;
+    logic [13:0]  options [8];
+  } lookup_t;
+
+  lookup_t inflight [LANES][$];
+
+  bit core_checks_on = 1'b0;
+  int core_low_edges = 0;
+  longint core_release_edge = 0;
+  bit lane_in_init [LANES];
+
+  int maintenance_open [SLICES];
+  int maintenance_stretch [SLICES];
+  int maintenance_longest [SLICES];
+
+  function automatic string options_text(lookup_t entry);
+    string text = "";
+    for (int i = 0; i < entry.option_count; i++) begin
+      if (i > 0) text = {text, " or "};
+      text = {text, $sformatf("hit=%0d flow=0x%03h", entry.options[i][13], entry.options[i][12:0])};
+    end
+    return text;
+  endfunction
+
+  function automatic void predict(int lane, int position);
+    lookup_t entry = inflight[lane][position];
+    fle_model previous = null;
+    logic hit;
+    logic [12:0] flow;
+
+    entry.option_count = 0;
+    foreach (states[i]) begin
+      bit known = 1'b0;
+      if (states[i] == previous) continue;
+      previous = states[i];
+      states[i].lookup(lane / 2, entry.key, hit, flow);
+      for (int k = 0; k < entry.option_count; k++)
+        if (entry.options[k] == {hit, flow}) known = 1'b1;
+      if (!known && entry.option_count < 8) begin
+        entry.options[entry.option_count] = {hit, flow};
+        entry.option_count++;
+      end
+    end
+    entry.predicted = 1'b1;
+    inflight[lane][position] = entry;
+  endfunction
+
+  function automatic void check_result(int lane, lookup_t entry, logic hit, logic [12:0] flow,
+                                       logic [15:0] tag);
+    int slice = lane / 2;
+    int latency = int'(core_edge - entry.accept_edge);
+    bit matched = 1'b0;
+
+    results_checked++;
+    if (latency > worst_latency) worst_latency = latency;
+    if (latency != LATENCY)
+      fail($sformatf("lane %0d: result of tag 0x%04h came %0d cycles after acceptance, expected %0d",
+                     lane, entry.tag, latency, LATENCY));
+    if (tag !== entry.tag)
+      fail($sformatf("lane %0d: result tag 0x%04h, expected 0x%04h (key accepted at %0.3f ns)",
+                     lane, tag, entry.tag, entry.accept_ns));
+    if (entry.optional) return;
+
+    for (int i = 0; i < entry.option_count; i++)
+      if (entry.options[i] === {hit, flow}) matched = 1'b1;
+    if (!entry.predicted || !matched)
+      fail($sformatf("lane %0d: tag 0x%04h key %h accepted at %0.3f ns: expected %s, got hit=%0d flow=0x%03h",
+                     lane, entry.tag, entry.key, entry.accept_ns, options_text(entry), hit, flow));
+    if (hit === 1'b1) hits_seen++;
+
+    // Time the insert from its last beat to the SRAM read of its first hit.
+    if (probe_active[slice] && hit === 1'b1 && entry.key == probe_key[slice]
+        && flow == probe_flow[slice]) begin
+      real read_ns = entry.accept_ns + READ_EDGE * core_period_ns;
+      int cycles = $rtoi($ceil((read_ns - probe_last_beat[slice]) / core_period_ns));
+      if (cycles > insert_cycles_worst) insert_cycles_worst = cycles;
+      note($sformatf("flow 0x%03h first hit read %0d core cycles after the insert's last beat",
+                     flow, cycles));
+      probe_active[slice] = 1'b0;
+    end
+  endfunction
+
+  function automatic void monitor_lane(int lane, bit reset_low);
+    int slice = lane / 2;
+    logic ready = key_ready[lane];
+    logic valid = res_valid[lane];
+    logic hit = res_hit[lane];
+    logic [12:0] flow = res_flow_id[13*lane +: 13];
+    logic [15:0] tag = res_tag[16*lane +: 16];
+
+    // Check the result side
+    if (valid === 1'b1) begin
+      lookup_t entry;
+      bit found = 1'b0;
+      while (inflight[lane].size() > 0) begin
+        entry = inflight[lane].pop_front();
+        if (entry.optional && entry.accept_edge + LATENCY < core_edge) continue;
+        found = 1'b1;
+        break;
+      end
+      if (!found)
+        fail($sformatf("lane %0d: result (tag 0x%04h hit=%0d flow=0x%03h) with no key outstanding",
+                       lane, tag, hit, flow));
+      else
+        check_result(lane, entry, hit, flow, tag);
+    end else if (valid === 1'b0) begin
+      if (hit !== 1'b0 || flow !== '0 || tag !== '0)
+        fail($sformatf("lane %0d: result fields not 0 while res_valid is 0 (hit=%b flow=%h tag=%h)",
+                       lane, hit, flow, tag));
+    end else begin
+      fail($sformatf("lane %0d: res_valid is %b", lane, valid));
+    end
+
+    // Catch keys that never got a result
+    while (inflight[lane].size() > 0 && inflight[lane][0].accept_edge + RESULT_WAIT < core_edge) begin
+      lookup_t lost = inflight[lane].pop_front();
+      if (!lost.optional)
+        fail($sformatf("lane %0d: no result for tag 0x%04h accepted at %0.3f ns",
+                       lane, lost.tag, lost.accept_ns));
+    end
+
+    // Predict the keys whose SRAM read is at this edge
+    for (int i = inflight[lane].size() - 1; i >= 0; i--) begin
+      if (inflight[lane][i].accept_edge + READ_EDGE == core_edge) predict(lane, i);
+      if (inflight[lane][i].accept_edge + READ_EDGE < core_edge) break;
+    end
+
+    // Check the ready rules
+    if (ready !== 1'b0 && ready !== 1'b1)
+      fail($sformatf("lane %0d: key_ready is %b", lane, ready));
+    if (reset_low) begin
+      if (ready === 1'b1 && core_low_edges > CORE_REACH_CYCLES)
+        fail($sformatf("lane %0d: key_ready is 1 %0d cycles into a core reset", lane, core_low_edges));
+    end else if (lane_in_init[lane]) begin
+      if (ready === 1'b1) begin
+        longint after = core_edge - core_release_edge;
+        if (after < TABLE_CLEAR_CYCLES)
+          fail($sformatf("lane %0d: key_ready rose %0d cycles after the core reset, before the tables can be clear",
+                         lane, after));
+        lane_in_init[lane] = 1'b0;
+      end
+    end else if (ready === 1'b0 && maintenance_open[slice] == 0) begin
+      lane_stalls[lane]++;
+    end
+
+    // Record an accepted key
+    if (key_valid[lane] && ready === 1'b1) begin
+      lookup_t entry;
+      entry.key = key_flow[320*lane +: 320];
+      entry.tag = key_tag[16*lane +: 16];
+      entry.accept_edge = core_edge;
+      entry.accept_ns = $realtime + core_period_ns / 2.0;
+      entry.optional = reset_low;
+      entry.predicted = 1'b0;
+      entry.option_count = 0;
+      inflight[lane].push_back(entry);
+      keys_accepted++;
+    end
+  endfunction
+
+  function automatic void monitor_core();
+    bit reset_low = (core_rst_n !== 1'b1);
+
+    core_edge++;
+    if (reset_low) begin
+      core_low_edges++;
+      if (core_low_edges >= CORE_REACH_CYCLES) core_checks_on = 1'b1;
+    end else if (core_low_edges > 0) begin
+      core_low_edges = 0;
+      core_release_edge = core_edge;
+    end
+    if (!core_checks_on) return;
+
+    for (int lane = 0; lane < LANES; lane++) monitor_lane(lane, reset_low);
+
+    // Lanes of a slice must stay off for a whole table clear during CLEAR and BIST
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (maintenance_open[slice] == 0) continue;
+      if (key_ready[2*slice] === 1'b0 && key_ready[2*slice+1] === 1'b0)
+        maintenance_stretch[slice]++;
+      else
+        maintenance_stretch[slice] = 0;
+      if (maintenance_stretch[slice] > maintenance_longest[slice])
+        maintenance_longest[slice] = maintenance_stretch[slice];
+    end
+  endfunction
+
+
+  // Configuration stream: monitor
+
+  bit cfg_checks_on = 1'b0;
+  int cfg_low_edges = 0;
+  bit saw_cfg_backpressure = 1'b0;
+
+  logic [63:0] frame_beats [$];
+  logic frame_lasts [$];
+  int frame_need = 0;
+  bit frame_dropping = 1'b0;
+
+  bit out_pending = 1'b0;
+  logic [63:0] out_beat;
+  logic [63:0] last_delivered;
+  logic [63:0] last_framed;
+
+  // Time of the rising edge that takes what is sampled now
+  function automatic realtime cfg_edge_ns();
+    return $realtime - CFG_SAMPLE_NS + CFG_PERIOD_NS / 2.0;
+  endfunction
+
+  function automatic void clear_frame();
+    frame_beats.delete();
+    frame_lasts.delete();
+    frame_need = 0;
+  endfunction
+
+  function automatic void open_probe(int slice, logic [63:0] beats [$]);
+    logic [319:0] key;
+    for (int i = 1; i <= 5; i++) key[64*(i-1) +: 64] = beats[i];
+    probe_key[slice] = key;
+    probe_flow[slice] = {2'(slice), beats[0][26:16]};
+    probe_last_beat[slice] = cfg_edge_ns();
+    probe_active[slice] = 1'b1;
+  endfunction
+
+  function automatic void close_frame();
+    logic [63:0] beats [$] = frame_beats;
+    logic lasts [$] = frame_lasts;
+    logic [7:0] opcode = beats[0][7:0];
+    int slice = int'(beats[0][9:8]);
+    bit well_formed;
+    bit changes;
+    fle_model next;
+    response_t entry;
+    int writes;
+
+    well_formed = frame_need > 0 && beats.size() == frame_need && lasts[lasts.size()-1] === 1'b1;
+    changes = well_formed && (opcode == OP_INSERT || opcode == OP_DELETE || opcode == OP_CLEAR
+                              || opcode == OP_SEED || opcode == OP_BIST || opcode == OP_PRESET);
+    next = ahead();
+    if (changes) next = new next;
+    entry.beat = next.packet(beats, lasts, writes);
+    entry.opcode = opcode;
+    entry.slice = slice;
+    entry.writes = writes;
+    entry.last_beat_ns = cfg_edge_ns();
+    entry.optional = 1'b0;
+    entry.dropped = 1'b0;
+    entry.drop_ns = 0.0;
+    entry.maintenance = well_formed && (opcode == OP_CLEAR || opcode == OP_BIST);
+    states.push_back(next);
+    expected.push_back(entry);
+    last_framed = entry.beat;
+    commands_framed++;
+
+    if (entry.maintenance) begin
+      foreach (expected[i])
+        if (expected[i].slice == slice && expected[i].writes > 0 && !expected[i].maintenance
+            && i < expected.size() - 1)
+          stalls_uncertain = 1'b1;
+      if (maintenance_open[slice] == 0) begin
+        maintenance_stretch[slice] = 0;
+        maintenance_longest[slice] = 0;
+      end
+      maintenance_open[slice]++;
+    end else begin
+      slice_writes[slice] += writes;
+      if (writes > 0 && maintenance_open[slice] > 0) stalls_uncertain = 1'b1;
+    end
+    if (well_formed && opcode == OP_SEED)
+      slice_seeds[slice] = {beats[3][31:0], beats[2], beats[1]};
+    if (well_formed && opcode == OP_INSERT && entry.beat[15:8] == ST_OK && probe_enabled)
+      open_probe(slice, beats);
+    clear_frame();
+  endfunction
+
+  function automatic void take_beat(logic [63:0] data, logic last);
+    if (frame_dropping) begin
+      if (last) frame_dropping = 1'b0;
+      return;
+    end
+    frame_beats.push_back(data);
+    frame_lasts.push_back(last);
+    if (frame_beats.size() == 1) frame_need = fle_packet_beats(data[7:0]);
+    if (frame_need == 0) begin
+      if (last) close_frame();
+    end else if (last || frame_beats.size() == frame_need) begin
+      close_frame();
+      if (!last) frame_dropping = 1'b1;
+    end
+  endfunction
+
+  function automatic void retire(response_t entry);
+    string name = "CLEAR";
+    void'(states.pop_front());
+    if (entry.maintenance) begin
+      if (entry.opcode == OP_BIST) name = "BIST";
+      maintenance_open[entry.slice]--;
+      if (!entry.optional && maintenance_longest[entry.slice] < TABLE_CLEAR_CYCLES)
+        fail($sformatf("slice %0d: lanes were ready during %s (longest stretch with both lanes off %0d cycles)",
+                       entry.slice, name, maintenance_longest[entry.slice]));
+    end
+  endfunction
+
+  function automatic void response_offered(logic [63:0] beat);
+    int limit = expected.size() - 1;
+    int match = -1;
+
+    // Only responses lost to a reset may be skipped
+    foreach (expected[i]) begin
+      if (!expected[i].optional && !expected[i].dropped) begin
+        limit = i;
+        break;
+      end
+    end
+    for (int i = 0; i <= limit; i++) begin
+      if (expected[i].dropped && $realtime > expected[i].drop_ns) continue;
+      if (expected[i].beat === beat) begin
+        match = i;
+        break;
+      end
+    end
+
+    if (match < 0) begin
+      if (expected.size() == 0) begin
+        fail($sformatf("response %h with no command outstanding", beat));
+        return;
+      end
+      fail($sformatf("response %h, expected %h", beat, expected[limit].beat));
+      if (expected[limit].optional || expected[limit].dropped) return;
+      match = limit;
+    end
+
+    for (int i = 0; i <= match; i++) retire(expected.pop_front());
+    responses_seen++;
+    last_delivered = beat;
+    status_count[beat[15:8]]++;
+    if (beat[7:0] == OP_INSERT && beat[15:8] == ST_OK) movers_total += int'(beat[39:32]);
+  endfunction
+
+  function automatic void monitor_cfg();
+    if (cfg_rst_n !== 1'b1) begin
+      cfg_low_edges++;
+      if (cfg_low_edges >= CFG_REACH_CYCLES) begin
+        cfg_checks_on = 1'b1;
+        out_pending = 1'b0;
+        if (cfg_in_tready !== 1'b0)
+          fail($sformatf("cfg_in_tready is %b %0d cycles into a configuration reset", cfg_in_tready, cfg_low_edges));
+        if (cfg_out_tvalid !== 1'b0)
+          fail($sformatf("cfg_out_tvalid is %b %0d cycles into a configuration reset", cfg_out_tvalid, cfg_low_edges));
+      end
+      return;
+    end
+    cfg_low_edges = 0;
+    if (!cfg_checks_on) return;
+
+    // Command beats
+    if (cfg_in_tready !== 1'b0 && cfg_in_tready !== 1'b1)
+      fail($sformatf("cfg_in_tready is %b", cfg_in_tready));
+    if (cfg_in_tvalid && cfg_in_tready === 1'b1) take_beat(cfg_in_tdata, cfg_in_tlast);
+    if (cfg_in_tvalid && cfg_in_tready === 1'b0) saw_cfg_backpressure = 1'b1;
+
+    // Response beats
+    if (cfg_out_tvalid === 1'b1) begin
+      if (cfg_out_tlast !== 1'b1) fail("cfg_out_tlast is not 1 on a response beat");
+      if (!out_pending) begin
+        out_pending = 1'b1;
+        out_beat = cfg_out_tdata;
+        response_offered(cfg_out_tdata);
+      end else if (cfg_out_tdata !== out_beat) begin
+        fail($sformatf("response changed from %h to %h before it was taken", out_beat, cfg_out_tdata));
+      end
+      if (cfg_out_tready) out_pending = 1'b0;
+    end else if (cfg_out_tvalid === 1'b0) begin
+      if (out_pending) fail($sformatf("response %h withdrawn before it was taken", out_beat));
+      out_pending = 1'b0;
+    end else begin
+      fail($sformatf("cfg_out_tvalid is %b", cfg_out_tvalid));
+    end
+  endfunction
+
+  // Sample just after the stimulus of the same falling edge
+  always @(negedge cfg_clk) begin
+    #(CFG_SAMPLE_NS);
+    monitor_cfg();
+  end
+
+  // Resets
+
+  // Keys and commands in flight are lost to a core reset, and the tables are
+  // cleared, so every reference state becomes the reset state.
+  function automatic void core_reset_asserted();
+    fle_model model = fresh_model();
+    reset_in_run = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_in_init[lane] = 1'b1;
+      for (int i = 0; i < inflight[lane].size(); i++) inflight[lane][i].optional = 1'b1;
+    end
+    foreach (expected[i]) begin
+      expected[i].optional = 1'b1;
+      expected[i].maintenance = 1'b0;
+    end
+    foreach (states[i]) states[i] = model;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      maintenance_open[slice] = 0;
+      slice_seeds[slice] = '0;
+    end
+    probe_active = '0;
+  endfunction
+
+  // The FIFOs are emptied and every response still on its way is dropped. The
+  // command in the engine still runs, so its state stays in the chain until the
+  // next response arrives.
+  function automatic void cfg_reset_asserted();
+    foreach (expected[i]) begin
+      expected[i].dropped = 1'b1;
+      expected[i].drop_ns = $realtime + CFG_REACH_CYCLES * CFG_PERIOD_NS;
+    end
+    clear_frame();
+    frame_dropping = 1'b0;
+  endfunction
+
+  task automatic core_reset_pulse(int cycles = CORE_RESET_CYCLES);
+    @(negedge core_clk);
+    core_reset_asserted();
+    core_rst_n = 1'b0;
+    repeat (cycles) @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic cfg_reset_pulse(int cycles = CFG_RESET_CYCLES);
+    @(negedge cfg_clk);
+    cfg_reset_asserted();
+    cfg_rst_n = 1'b0;
+    repeat (cycles) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic both_resets_pulse();
+    fork
+      core_reset_pulse();
+      cfg_reset_pulse();
+    join
+  endtask
+
+  // Configuration stream: stimulus
+
+  logic [15:0] command_tag = 16'h0100;
+  bit header_noise = 1'b0;
+  int cfg_gap_share = 0;
+
+  function automatic logic [63:0] header(logic [7:0] opcode, int slice, logic [10:0] index);
+    logic [63:0] beat = header_noise ? rand64() : 64'h0;
+    beat[7:0] = opcode;
+    beat[9:8] = 2'(slice);
+    beat[26:16] = index;
+    beat[47:32] = command_tag;
+    command_tag = command_tag + 16'd1;
+    return beat;
+  endfunction
+
+  task automatic send_packet(logic [63:0] beats [$], logic lasts [$]);
+    foreach (beats[i]) begin
+      @(negedge cfg_clk);
+      while (cfg_gap_share > 0 && chance(cfg_gap_share)) begin
+        cfg_in_tvalid = 1'b0;
+        @(negedge cfg_clk);
+      end
+      cfg_in_tdata = beats[i];
+      cfg_in_tlast = lasts[i];
+      cfg_in_tvalid = 1'b1;
+
+      // Hold the beat until cfg_in_tready lets the coming edge take it
+      while (cfg_in_tready !== 1'b1 && cfg_rst_n === 1'b1) @(negedge cfg_clk);
+      if (cfg_rst_n !== 1'b1) break;
+    end
+    @(negedge cfg_clk);
+    cfg_in_tvalid = 1'b0;
+    cfg_in_tlast = 1'b0;
+  endtask
+
+  task automatic send_command(logic [63:0] beats [$]);
+    logic lasts [$];
+    foreach (beats[i]) lasts.push_back(i == beats.size() - 1);
+    send_packet(beats, lasts);
+  endtask
+
+  task automatic send_insert(int slice, logic [10:0] index, logic [319:0] key);
+    logic [63:0] beats [$];
+    beats.push_back(header(OP_INSERT, slice, index));
+    for (int i = 0; i < 5; i++) beats.push_back(key[64*i +: 64]);
+    add_to_pool(slice, key);
+    send_command(beats);
+  endtask
+
+  task automatic send_simple(logic [7:0] opcode, int slice, logic [10:0] index = '0);
+    logic [63:0] beats [$];
+    beats.push_back(header(opcode, slice, index));
+    send_command(beats);
+  endtask
+
+  task automatic send_seed(int slice, logic [159:0] seeds);
+    logic [63:0] beats [$];
+    beats.push_back(header(OP_SEED, slice, '0));
+    beats.push_back(seeds[63:0]);
+    beats.push_back(seeds[127:64]);
+    beats.push_back({32'h0, seeds[159:128]});
+    send_command(beats);
+  endtask
+
+  task automatic send_preset(int slice, int bank, logic [7:0] address, logic [127:0] word);
+    logic [63:0] beats [$];
+    logic [63:0] first = header(OP_PRESET, slice, {3'b000, address});
+    first[11:10] = 2'(bank);
+    beats.push_back(first);
+    beats.push_back(word[63:0]);
+    beats.push_back(word[127:64]);
+    send_command(beats);
+  endtask
+
+  task automatic set_out_ready(logic value);
+    @(negedge cfg_clk);
+    cfg_out_tready = value;
+  endtask
+
+  task automatic wait_responses(int timeout_cycles = 40000);
+    int waited = 0;
+    while (mandatory_outstanding() > 0) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > timeout_cycles) begin
+        fail($sformatf("%0d responses still missing after %0d cycles", mandatory_outstanding(), waited));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_probes(int timeout_cycles = 200);
+    int waited = 0;
+    while (probe_active != '0) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > timeout_cycles) begin
+        fail($sformatf("inserted flow never hit on its probe lane (slices %b)", probe_active));
+        probe_active = '0;
+      end
+    end
+  endtask
+
+  task automatic insert_and_wait(int slice, logic [10:0] index, logic [319:0] key);
+    probe_enabled = 1'b1;
+    send_insert(slice, index, key);
+    wait_responses();
+    wait_probes();
+    probe_enabled = 1'b0;
+  endtask
+
+  // Pick a flow index that no command framed so far uses
+  function automatic logic [10:0] free_index(int slice);
+    logic [10:0] index;
+    do index = 11'(rand_below(2048)); while (index_in_use(slice, index));
+    return index;
+  endfunction
+
+  // Keys built to collide
+
+  // The CRC has initial value 0 and no final XOR, so it is linear in the key and
+  // every multiple of HASH_POLY[h] (as a polynomial with the x^32 term) maps to 0.
+  // XOR-ing such a multiple into a key keeps hash[h] and changes the others.
+  function automatic logic [319:0] poly_multiple(logic [4:0] hashes, int shift);
+    logic [319:0] product = 320'd1;
+    for (int h = 0; h < 5; h++) begin
+      if (!hashes[h]) continue;
+      begin
+        logic [319:0] next = '0;
+        logic [32:0] full = {1'b1, HASH_POLY[h]};
+        for (int bit_index = 0; bit_index <= 32; bit_index++)
+          if (full[bit_index]) next ^= product << bit_index;
+        product = next;
+      end
+    end
+    product = product << shift;
+    for (int h = 0; h < 5; h++)
+      if (hashes[h] && fle_crc32(product, HASH_POLY[h]) != 32'h0)
+        fail($sformatf("key difference for hash %0d does not cancel in the CRC", h));
+    return product;
+  endfunction
+
+  // A key that shares the bucket of a stored key in bank b
+  function automatic logic [319:0] bucket_neighbour(logic [319:0] key, int bank);
+    return key ^ poly_multiple(5'(1 << bank), rand_below(280));
+  endfunction
+
+  // A key with the same four buckets and fingerprint as a stored key
+  function automatic logic [319:0] hash_twin(logic [319:0] key);
+    return key ^ poly_multiple(5'b11111, rand_below(150));
+  endfunction
+
+  // Run control
+
+  task automatic start_run(bit random_start = 1'b0);
+    key_valid = '0;
+    key_flow = '0;
+    key_tag = '0;
+    cfg_in_tvalid = 1'b0;
+    cfg_in_tdata = '0;
+    cfg_in_tlast = 1'b0;
+    cfg_out_tready = 1'b1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_tag[lane] = 16'(lane << 12);
+      lane_in_init[lane] = 1'b1;
+      lane_stalls[lane] = 0;
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      slice_writes[slice] = 0;
+      slice_seeds[slice] = '0;
+      maintenance_open[slice] = 0;
+      maintenance_stretch[slice] = 0;
+      maintenance_longest[slice] = 0;
+      probe_key[slice] = '0;
+    end
+    foreach (status_count[i]) status_count[i] = 0;
+    states.push_back(fresh_model());
+
+    if (random_start) begin
+      core_rst_n = 1'b1;
+      cfg_rst_n = 1'b1;
+      clocks_running = 1'b1;
+      return;
+    end
+
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    core_reset_asserted();
+    cfg_reset_asserted();
+    reset_in_run = 1'b0;
+    clocks_running = 1'b1;
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES + 4) @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (CFG_RESET_CYCLES + 2) @(negedge cfg_clk);
+        cfg_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // The lanes come up after the table clear, the engine after the locator clear.
+  task automatic wait_ready();
+    int waited = 0;
+    while (key_ready !== 8'hFF) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 5000) begin
+        fail($sformatf("key_ready is %b %0d cycles after reset", key_ready, waited));
+        return;
+      end
+    end
+    send_simple(OP_NOP, 0);
+    wait_responses();
+    note($sformatf("lanes ready after %0d cycles, engine ready", waited));
+  endtask
+
+  task automatic idle_lanes(int cycles = RESULT_WAIT + 4);
+    lane_duty = 0;
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  function automatic void finish_run();
+    longint excess = 0;
+    string statuses = "";
+    string stalls = "";
+
+    finishing = 1'b1;
+    if (mandatory_outstanding() > 0)
+      fail($sformatf("%0d commands never answered", mandatory_outstanding()));
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int i = 0; i < inflight[lane].size(); i++)
+        if (!inflight[lane][i].optional && inflight[lane][i].accept_edge + RESULT_WAIT < core_edge)
+          fail($sformatf("lane %0d: no result for tag 0x%04h", lane, inflight[lane][i].tag));
+      excess += lane_stalls[lane] - slice_writes[lane / 2];
+      stalls = {stalls, $sformatf(" %0d", lane_stalls[lane])};
+    end
+
+    // The odd lane of a slice is held off only by table writes. Stalls are not
+    // counted from a CLEAR or BIST's last beat to its response, so a write queued
+    // next to one of its slice may be missed.
+    if (stalls_uncertain)
+      note("a table write was queued next to a CLEAR or BIST of its slice, so write stalls were not compared");
+    if (!reset_in_run && !stalls_uncertain)
+      for (int lane = 1; lane < LANES; lane += 2)
+        if (lane_stalls[lane] != slice_writes[lane / 2])
+          fail($sformatf("lane %0d: %0d cycles not ready outside reset, CLEAR and BIST, for %0d table write cycles",
+                         lane, lane_stalls[lane], slice_writes[lane / 2]));
+    for (int status = 0; status < 256; status++)
+      if (status_count[status] > 0) statuses = {statuses, $sformatf(" 0x%02h:%0d", status, status_count[status])};
+
+    note($sformatf("keys %0d, results %0d, hits %0d, commands %0d, responses %0d, movers %0d",
+                   keys_accepted, results_checked, hits_seen, commands_framed, responses_seen, movers_total));
+    note($sformatf("response statuses%s", statuses));
+    note($sformatf("not-ready cycles per lane%s, table write cycles per slice %0d %0d %0d %0d", stalls,
+                   slice_writes[0], slice_writes[1], slice_writes[2], slice_writes[3]));
+    $display("FIGURE latency_cycles %0d", worst_latency);
+    if (!reset_in_run) $display("FIGURE write_stall_excess %0d", excess);
+    if (insert_cycles_worst >= 0) $display("FIGURE insert_cycles %0d", insert_cycles_worst);
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+      $fatal(1, "%s failed", test_name);
+    end
+  endfunction
+
+  initial begin
+    wait (stop_requested);
+    finish_run();
+  end
+
+  initial begin
+    wait (clocks_running);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run still going after %0.0f ns", watchdog_ns));
+    finish_run();
+  end
+
+  // Runs
+
+  // Smoke: a few flows, lookups on every lane, delete and query
+  task automatic run_smoke();
+    logic [319:0] keys [SLICES];
+    logic [10:0] indices [SLICES];
+
+    start_run();
+    wait_ready();
+
+    note("inserting one flow per slice");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      keys[slice] = random_key();
+      indices[slice] = free_index(slice);
+      insert_and_wait(slice, indices[slice], keys[slice]);
+    end
+
+    note("lookups on all lanes");
+    lane_duty = 80;
+    lane_hit_share = 50;
+    repeat (200) @(negedge core_clk);
+
+    note("deleting the flow of slice 2, querying two flows");
+    send_simple(OP_DELETE, 2, indices[2]);
+    send_simple(OP_QUERY, 2, indices[2]);
+    send_simple(OP_QUERY, 1, indices[1]);
+    wait_responses();
+    repeat (200) @(negedge core_clk);
+    idle_lanes();
+  endtask
+
+  // Random commands under random lookups on all lanes
+  logic [10:0] used_indices [SLICES][$];
+
+  function automatic logic [10:0] some_used_index(int slice);
+    if (used_indices[slice].size() == 0) return 11'(rand_below(2048));
+    return used_indices[slice][rand_below(used_indices[slice].size())];
+  endfunction
+
+  task automatic random_insert(int slice);
+    logic [319:0] key;
+    logic [10:0] index;
+    int kind = rand_below(100);
+
+    if (pool[slice].size() > 0 && kind < 25)
+      key = bucket_neighbour(pool[slice][rand_below(pool[slice].size())], chance(80) ? 0 : rand_below(4));
+    else if (pool[slice].size() > 0 && kind < 30)
+      key = hash_twin(pool[slice][rand_below(pool[slice].size())]);
+    else
+      key = random_key();
+    index = chance(8) ? some_used_index(slice) : free_index(slice);
+    used_indices[slice].push_back(index);
+    send_insert(slice, index, key);
+  endtask
+
+  task automatic run_random();
+    int commands = 110;
+
+    start_run();
+    wait_ready();
+    lane_duty = 60;
+    lane_hit_share = 50;
+    header_noise = 1'b1;
+    cfg_gap_share = 20;
+
+    note($sformatf("%0d random commands", commands));
+    for (int command = 0; command < commands; command++) begin
+      int slice = rand_below(SLICES);
+      int pick = rand_below(100);
+      bit serial = chance(70) && mandatory_outstanding() == 0;
+
+      probe_enabled = serial;
+      if (pick < 55) begin
+        random_insert(slice);
+      end else if (pick < 78) begin
+        send_simple(OP_DELETE, slice, chance(75) ? some_used_index(slice) : 11'(rand_below(2048)));
+      end else if (pick < 88) begin
+        send_simple(OP_QUERY, slice, some_used_index(slice));
+      end else if (pick < 94) begin
+        send_simple(OP_NOP, slice);
+      end else if (pick < 97) begin
+        wait_responses();
+        send_seed(slice, {rand64(), rand64(), rand64()});
+        send_simple(OP_CLEAR, slice);
+        used_indices[slice].delete();
+        wait_responses();
+      end else begin
+        wait_responses();
+        send_simple(OP_CLEAR, slice);
+        used_indices[slice].delete();
+        wait_responses();
+      end
+      if (serial) begin
+        wait_responses();
+        wait_probes();
+      end
+      if (command % 25 == 24)
+        note($sformatf("%0d commands, %0d keys checked, %0d hits, %0d movers",
+                       command + 1, results_checked, hits_seen, movers_total));
+    end
+    probe_enabled = 1'b0;
+    wait_responses();
+    idle_lanes();
+    if (movers_total == 0) fail("no insert of the run moved a resident");
+  endtask
+
+  // Sustained workload for power: every lane busy, inserts paired with deletes
+  task automatic run_workload();
+    int prefill = 24;
+    int pairs = 64;
+    int idle_cycles = 400;
+    logic [10:0] live [SLICES][$];
+    longint first_edge;
+    longint first_keys;
+    realtime busy_start;
+    realtime busy_end;
+    realtime idle_start;
+    realtime idle_end;
+
+    start_run();
+    wait_ready();
+
+    note($sformatf("prefilling %0d flows per slice", prefill));
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int i = 0; i < prefill; i++) begin
+        logic [10:0] index = free_index(slice);
+        live[slice].push_back(index);
+        send_insert(slice, index, random_key());
+      end
+    wait_responses();
+
+    note($sformatf("busy window: all lanes, %0d insert and delete pairs back to back", pairs));
+    lane_duty = 100;
+    lane_hit_share = 20;
+    lane_same_key_share = 0;
+    repeat (RESULT_WAIT) @(negedge core_clk);
+    @(negedge core_clk);
+    busy_start = $realtime;
+    first_edge = core_edge;
+    first_keys = keys_accepted;
+    for (int pair = 0; pair < pairs; pair++) begin
+      int slice = pair % SLICES;
+      logic [10:0] index = free_index(slice);
+      send_insert(slice, index, random_key());
+      send_simple(OP_DELETE, slice, live[slice].pop_front());
+      live[slice].push_back(index);
+    end
+    wait_responses();
+    @(negedge core_clk);
+    busy_end = $realtime;
+    note($sformatf("busy window: %0d keys in %0d cycles", keys_accepted - first_keys,
+                   core_edge - first_edge));
+    $display("FIGURE lookup_rate_milli %0d", (keys_accepted - first_keys) * 1000 / (core_edge - first_edge));
+    $display("FIGURE busy_start_ns %0d", $rtoi($ceil(busy_start)));
+    $display("FIGURE busy_end_ns %0d", $rtoi($floor(busy_end)));
+
+    idle_lanes();
+    @(negedge core_clk);
+    idle_start = $realtime;
+    repeat (idle_cycles) @(negedge core_clk);
+    idle_end = $realtime;
+    note($sformatf("idle window: %0d cycles", idle_cycles));
+    $display("FIGURE idle_start_ns %0d", $rtoi($ceil(idle_start)));
+    $display("FIGURE idle_end_ns %0d", $rtoi($floor(idle_end)));
+  endtask
+
+  // Core reset alone
+  task automatic insert_some(int per_slice);
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int i = 0; i < per_slice; i++)
+        insert_and_wait(slice, free_index(slice), random_key());
+  endtask
+
+  task automatic run_reset_core();
+    start_run();
+    wait_ready();
+    lane_duty = 80;
+    lane_hit_share = 50;
+    insert_some(2);
+
+    note("core reset in mid-traffic with an insert in the engine and commands queued");
+    send_insert(1, free_index(1), random_key());
+    send_simple(OP_QUERY, 1, some_used_index(1));
+    send_simple(OP_NOP, 0);
+    repeat (4) @(negedge core_clk);
+    core_reset_pulse();
+
+    note("command in the first cycle after the reset");
+    send_simple(OP_NOP, 3);
+    wait_ready();
+
+    note("insert right after initialization");
+    insert_and_wait(0, free_index(0), random_key());
+    repeat (100) @(negedge core_clk);
+
+    note("core reset with responses waiting behind cfg_out_tready");
+    set_out_ready(1'b0);
+    for (int i = 0; i < 5; i++) send_simple(OP_NOP, i % SLICES);
+    repeat (60) @(negedge core_clk);
+    core_reset_pulse();
+    repeat (40) @(negedge core_clk);
+    set_out_ready(1'b1);
+    wait_ready();
+    insert_some(1);
+
+    note("core reset after a long idle");
+    idle_lanes(3000);
+    core_reset_pulse();
+    wait_ready();
+    lane_duty = 80;
+    insert_some(1);
+    repeat (100) @(negedge core_clk);
+    idle_lanes();
+  endtask
+
+  // Configuration reset alone
+  task automatic engine_command_then_cfg_reset(string name, int wait_cycles);
+    set_out_ready(1'b0);
+    repeat (wait_cycles) @(negedge core_clk);
+    note($sformatf("configuration reset with %s in the engine", name));
+    cfg_reset_pulse();
+    repeat (10) @(negedge cfg_clk);
+    set_out_ready(1'b1);
+  endtask
+
+  task automatic run_reset_cfg();
+    logic [319:0] key;
+    logic [10:0] index;
+
+    start_run();
+    wait_ready();
+    lane_duty = 50;
+    lane_hit_share = 50;
+    insert_some(2);
+
+    key = random_key();
+    index = free_index(1);
+    set_out_ready(1'b0);
+    send_insert(1, index, key);
+    engine_command_then_cfg_reset("an INSERT", 16);
+    send_simple(OP_QUERY, 1, index);
+    wait_responses();
+    repeat (100) @(negedge core_clk);
+
+    set_out_ready(1'b0);
+    send_simple(OP_CLEAR, 2);
+    engine_command_then_cfg_reset("a CLEAR", 80);
+    send_simple(OP_NOP, 2);
+    wait_responses();
+    repeat (100) @(negedge core_clk);
+
+    lane_duty = 20;
+    set_out_ready(1'b0);
+    send_simple(OP_BIST, 3);
+    engine_command_then_cfg_reset("a BIST", 200);
+    send_simple(OP_QUERY, 3, some_used_index(3));
+    wait_responses();
+    lane_duty = 50;
+    repeat (100) @(negedge core_clk);
+
+    note("configuration reset in the middle of a packet");
+    fork
+      send_insert(0, free_index(0), random_key());
+      begin
+        repeat (3) @(negedge cfg_clk);
+        cfg_reset_pulse();
+      end
+    join
+    repeat (4) @(negedge cfg_clk);
+    insert_and_wait(0, free_index(0), random_key());
+
+    note("configuration reset with responses waiting behind cfg_out_tready");
+    set_out_ready(1'b0);
+    for (int i = 0; i < 3; i++) send_simple(OP_NOP, i);
+    repeat (40) @(negedge core_clk);
+    cfg_reset_pulse();
+    repeat (10) @(negedge cfg_clk);
+    set_out_ready(1'b1);
+    send_simple(OP_QUERY, 0, some_used_index(0));
+    wait_responses();
+    insert_some(1);
+    idle_lanes();
+  endtask
+
+  // Both resets, from a random state, together, overlapping and swept over a transfer
+  task automatic random_inputs(int cycles);
+    lane_duty = 50;
+    for (int i = 0; i < cycles; i++) begin
+      @(negedge cfg_clk);
+      cfg_in_tvalid = chance(50);
+      cfg_in_tdata = rand64();
+      cfg_in_tlast = chance(30);
+      cfg_out_tready = chance(50);
+    end
+    cfg_in_tvalid = 1'b0;
+    cfg_in_tlast = 1'b0;
+    set_out_ready(1'b1);
+  endtask
+
+  task automatic check_recovery();
+    wait_ready();
+    insert_and_wait(rand_below(SLICES), free_index(0), random_key());
+  endtask
+
+  task automatic run_reset_both();
+    logic [63:0] held;
+
+    start_run(1'b1);
+    note("random start, no reset yet");
+    random_inputs(40);
+
+    note("both resets together at their minimum lengths");
+    both_resets_pulse();
+    lane_duty = 40;
+    lane_hit_share = 50;
+    check_recovery();
+
+    note("configuration reset first, core reset overlapping it");
+    fork
+      cfg_reset_pulse();
+      begin
+        repeat (3) @(negedge cfg_clk);
+        core_reset_pulse();
+      end
+    join
+    check_recovery();
+
+    note("core reset first, configuration reset overlapping it");
+    fork
+      core_reset_pulse();
+      begin
+        repeat (8) @(negedge core_clk);
+        cfg_reset_pulse();
+      end
+    join
+    check_recovery();
+
+    note("reset start swept over a command crossing");
+    lane_duty = 10;
+    for (int kind = 0; kind < 3; kind++)
+      for (int step = 0; step < 16; step += (kind == 0 ? 2 : 1)) begin
+        string names [3] = '{"core", "both", "cfg"};
+        send_simple(OP_NOP, step % SLICES);
+        repeat (step) @(negedge core_clk);
+        case (kind)
+          0: core_reset_pulse();
+          1: both_resets_pulse();
+          default: cfg_reset_pulse();
+        endcase
+        if (kind == 2) begin
+          send_simple(OP_NOP, 0);
+          wait_responses();
+        end else begin
+          wait_ready();
+        end
+        note($sformatf("%s reset %0d core cycles after the last beat: recovered", names[kind], step));
+      end
+    lane_duty = 40;
+    insert_and_wait(2, free_index(2), random_key());
+
+    note("core reset while a response is held on cfg_out");
+    set_out_ready(1'b0);
+    send_simple(OP_NOP, 1);
+    while (cfg_out_tvalid !== 1'b1) @(negedge cfg_clk);
+    held = cfg_out_tdata;
+    core_reset_pulse();
+    repeat (100) @(negedge core_clk);
+    if (cfg_out_tvalid !== 1'b1 || cfg_out_tdata !== held)
+      fail($sformatf("held response %h lost in a core reset (tvalid %b data %h)", held, cfg_out_tvalid, cfg_out_tdata));
+    set_out_ready(1'b1);
+    repeat (4) @(negedge cfg_clk);
+    if (last_delivered !== held)
+      fail($sformatf("held response %h not delivered after the core reset", held));
+    check_recovery();
+    idle_lanes();
+  endtask
+
+  // BIST in mid-traffic
+  task automatic run_bist();
+    logic [10:0] old_index;
+
+    start_run();
+    wait_ready();
+    lane_duty = 80;
+    lane_hit_share = 60;
+    insert_some(4);
+    old_index = some_used_index(1);
+    repeat (100) @(negedge core_clk);
+
+    note("BIST of slice 1 under traffic");
+    lane_duty = 25;
+    send_simple(OP_BIST, 1);
+    wait_responses(100000);
+    lane_duty = 80;
+    if (last_framed[15:8] != ST_OK) fail("the model did not expect BIST to pass");
+
+    note("after BIST: old flows miss, inserts work again");
+    send_simple(OP_QUERY, 1, old_index);
+    wait_responses();
+    repeat (100) @(negedge core_clk);
+    for (int i = 0; i < 3; i++) insert_and_wait(1, free_index(1), random_key());
+    repeat (200) @(negedge core_clk);
+    idle_lanes();
+  endtask
+
+  // Malformed packets and response backpressure
+  task automatic send_malformed(int kind);
+    logic [63:0] beats [$];
+    logic lasts [$];
+    logic [319:0] key = random_key();
+
+    case (kind)
+      0: begin
+        beats.push_back(header(OP_INSERT, 0, free_index(0)));
+        for (int i = 0; i < 2; i++) beats.push_back(key[64*i +: 64]);
+        lasts = '{1'b0, 1'b0, 1'b1};
+      end
+      1: begin
+        beats.push_back(header(OP_SEED, 1, '0));
+        lasts = '{1'b1};
+      end
+      2: begin
+        beats.push_back(header(OP_NOP, 2, '0));
+        for (int i = 0; i < 3; i++) beats.push_back(rand64());
+        lasts = '{1'b0, 1'b0, 1'b0, 1'b1};
+      end
+      3: begin
+        beats.push_back(header(OP_INSERT, 3, free_index(3)));
+        for (int i = 0; i < 5; i++) beats.push_back(key[64*i +: 64]);
+        beats.push_back(header(OP_CLEAR, 3, '0));
+        beats.push_back(rand64());
+        lasts = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1};
+      end
+      4: begin
+        beats.push_back(header(8'h00, 0, '0));
+        lasts = '{1'b1};
+      end
+      5: begin
+        beats.push_back(header(8'h09, 1, '0));
+        for (int i = 0; i < 4; i++) beats.push_back(rand64());
+        lasts = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b1};
+      end
+      default: begin
+        beats.push_back(header(8'hFF, 2, '0));
+        beats.push_back(header(OP_CLEAR, 2, '0));
+        lasts = '{1'b0, 1'b1};
+      end
+    endcase
+    send_packet(beats, lasts);
+  endtask
+
+  task automatic run_malformed();
+    start_run();
+    wait_ready();
+    lane_duty = 70;
+    lane_hit_share = 50;
+    insert_some(2);
+
+    note("early tlast, missing tlast and unknown opcodes between good commands");
+    for (int kind = 0; kind < 7; kind++) begin
+      send_malformed(kind);
+      send_simple(OP_QUERY, kind % SLICES, some_used_index(kind % SLICES));
+    end
+    wait_responses();
+    insert_some(1);
+
+    note("response backpressure: cfg_out_tready held low");
+    set_out_ready(1'b0);
+    saw_cfg_backpressure = 1'b0;
+    fork
+      begin
+        for (int i = 0; i < 24; i++) begin
+          case (i % 4)
+            0: random_insert(i % SLICES);
+            1: send_simple(OP_QUERY, i % SLICES, some_used_index(i % SLICES));
+            2: send_malformed(rand_below(7));
+            default: send_simple(OP_NOP, 0);
+          endcase
+        end
+      end
+      begin
+        repeat (400) @(negedge cfg_clk);
+        note("releasing cfg_out_tready in random stretches");
+        for (int i = 0; i < 400; i++) begin
+          @(negedge cfg_clk);
+          cfg_out_tready = chance(30);
+        end
+        set_out_ready(1'b1);
+      end
+    join
+    wait_responses();
+    if (!saw_cfg_backpressure) fail("cfg_in_tready never fell while responses were held back");
+    repeat (100) @(negedge core_clk);
+    idle_lanes();
+  endtask
+
+  // Refusals: DUPLICATE, GROUP_FULL, COUNTER_FULL, INDEX_IN_USE, NOT_FOUND
+  function automatic logic [7:0] framed_status();
+    return last_framed[15:8];
+  endfunction
+
+  task automatic expect_status(string name, logic [7:0] status);
+    if (framed_status() != status)
+      fail($sformatf("directed %s case gives status 0x%02h in the model", name, framed_status()));
+    wait_responses();
+  endtask
+
+  `include "duplicate_pair.svh"
+
+  // Write one counter of a bucket, keeping the rest of its word
+  task automatic preset_counter(int slice, int bank, logic [12:0] bucket, logic [3:0] value);
+    logic [127:0] word;
+    logic [15:0] counter;
+    for (int offset = 0; offset < 32; offset++) begin
+      counter = ahead().counter_word_nibble(slice, bank, {bucket[12:5], 5'(offset)});
+      word[4*offset +: 4] = counter[3:0];
+    end
+    word[4*bucket[4:0] +: 4] = value;
+    send_preset(slice, bank, bucket[12:5], word);
+  endtask
+
+  // The stored pair shares its bank-0 bucket and fingerprint. Counters of 5 in
+  // the other banks keep both keys on bank 0.
+  task automatic run_duplicate_case();
+    logic [63:0] indices;
+    int slice = 1;
+
+    note("DUPLICATE: the stored key pair on bank 0 of a cleared slice");
+    send_seed(slice, DUPLICATE_SEEDS);
+    send_simple(OP_CLEAR, slice);
+    wait_responses();
+    for (int bank = 1; bank < 4; bank++) begin
+      indices = fle_indices(DUPLICATE_KEY_A, DUPLICATE_SEEDS);
+      preset_counter(slice, bank, indices[13*bank +: 13], 4'd5);
+      indices = fle_indices(DUPLICATE_KEY_B, DUPLICATE_SEEDS);
+      preset_counter(slice, bank, indices[13*bank +: 13], 4'd5);
+    end
+    insert_and_wait(slice, free_index(slice), DUPLICATE_KEY_A);
+    if (last_framed[41:40] != 2'd0) fail("the first key of the pair is not stored on bank 0 in the model");
+    send_insert(slice, free_index(slice), DUPLICATE_KEY_B);
+    expect_status("stored duplicate", ST_DUPLICATE);
+  endtask
+
+  task automatic run_collision();
+    logic [319:0] stored;
+    logic [319:0] keys [$];
+    logic [63:0] indices;
+    logic [7:0] word;
+    logic [31:0] offsets;
+    logic [10:0] index;
+
+    start_run();
+    wait_ready();
+    lane_duty = 80;
+    lane_hit_share = 60;
+    probe_enabled = 1'b1;
+
+    note("DUPLICATE: a key with the same buckets and fingerprint as a stored flow");
+    stored = random_key();
+    index = free_index(0);
+    insert_and_wait(0, index, stored);
+    send_insert(0, free_index(0), hash_twin(stored));
+    expect_status("duplicate", ST_DUPLICATE);
+    run_duplicate_case();
+
+    note("migration: a key in the bank-0 bucket of a stored flow");
+    send_insert(0, free_index(0), bucket_neighbour(stored, 0));
+    if (last_framed[39:32] == 0) fail("directed migration case moves nothing in the model");
+    expect_status("migration", ST_OK);
+
+    note("INDEX_IN_USE and NOT_FOUND");
+    send_insert(0, index, random_key());
+    expect_status("index in use", ST_INDEX_IN_USE);
+    send_simple(OP_DELETE, 0, free_index(0));
+    expect_status("not found", ST_NOT_FOUND);
+
+    note("GROUP_FULL: five keys in one bank-0 word of an empty slice");
+    stored = random_key();
+    indices = fle_indices(stored, slice_seeds[2]);
+    word = indices[12:5];
+    offsets = 32'(1) << indices[4:0];
+    keys.push_back(stored);
+    while (keys.size() < 5) begin
+      logic [319:0] key = random_key();
+      indices = fle_indices(key, slice_seeds[2]);
+      if (indices[12:5] == word && !offsets[indices[4:0]]) begin
+        offsets[indices[4:0]] = 1'b1;
+        keys.push_back(key);
+      end
+    end
+    for (int i = 0; i < 4; i++) insert_and_wait(2, free_index(2), keys[i]);
+    send_insert(2, free_index(2), keys[4]);
+    expect_status("group full", ST_GROUP_FULL);
+
+    note("COUNTER_FULL: a counter preset to 15");
+    stored = random_key();
+    indices = fle_indices(stored, slice_seeds[3]);
+    send_preset(3, 2, indices[38:31], 128'hF << (4 * indices[30:26]));
+    send_insert(3, free_index(3), stored);
+    expect_status("counter full", ST_COUNTER_FULL);
+    send_preset(3, 2, indices[38:31], '0);
+    insert_and_wait(3, free_index(3), stored);
+
+    repeat (200) @(negedge core_clk);
+    probe_enabled = 1'b0;
+    idle_lanes();
+  endtask
+
+  // Directed insert with many movers
+  `include "worst_insert.svh"
+
+  task automatic run_worst_insert();
+    logic [63:0] beats [$];
+    logic lasts [$];
+
+    start_run();
+    wait_ready();
+    lane_duty = 60;
+    lane_hit_share = 70;
+
+    note($sformatf("replaying %0d beats, the last packet an insert with %0d movers", WORST_BEATS, WORST_MOVERS));
+    foreach (WORST_STREAM[i]) begin
+      beats.push_back(WORST_STREAM[i][63:0]);
+      lasts.push_back(WORST_STREAM[i][64]);
+      if (!WORST_STREAM[i][64]) continue;
+      if (i == WORST_BEATS - 1) begin
+        wait_responses();
+        repeat (50) @(negedge core_clk);
+        probe_enabled = 1'b1;
+      end
+      if (beats[0][7:0] == OP_INSERT)
+        add_to_pool(WORST_SLICE, {beats[5], beats[4], beats[3], beats[2], beats[1]});
+      send_packet(beats, lasts);
+      if (beats[0][7:0] == OP_CLEAR || beats[0][7:0] == OP_BIST) wait_responses();
+      beats.delete();
+      lasts.delete();
+    end
+    if (last_framed[39:32] != 8'(WORST_MOVERS))
+      fail($sformatf("the model moves %0d residents in the directed case, not %0d", last_framed[39:32], WORST_MOVERS));
+    wait_responses();
+    wait_probes();
+    probe_enabled = 1'b0;
+    note($sformatf("worst insert: %0d movers, %0d table write cycles", WORST_MOVERS, WORST_TABLE_WRITES));
+    repeat (200) @(negedge core_clk);
+    idle_lanes();
+  endtask
+
+  // SEED, CLEAR and rebuild
+  task automatic run_seed_clear();
+    logic [319:0] keys [$];
+    logic [10:0] indices [$];
+
+    start_run();
+    wait_ready();
+    lane_duty = 80;
+    lane_hit_share = 70;
+    for (int i = 0; i < 8; i++) begin
+      keys.push_back(random_key());
+      indices.push_back(free_index(0));
+      insert_and_wait(0, indices[i], keys[i]);
+    end
+    insert_some(2);
+    note("lookups before the seed change");
+    repeat (200) @(negedge core_clk);
+
+    note("SEED on slice 0, flows now stored under the old seeds");
+    send_seed(0, {rand64(), rand64(), rand64()});
+    wait_responses();
+    repeat (200) @(negedge core_clk);
+
+    note("CLEAR of slice 0");
+    send_simple(OP_CLEAR, 0);
+    wait_responses();
+    send_simple(OP_QUERY, 0, indices[0]);
+    wait_responses();
+    repeat (100) @(negedge core_clk);
+
+    note("rebuilding slice 0 under the new seeds");
+    foreach (keys[i]) insert_and_wait(0, indices[i], keys[i]);
+    repeat (300) @(negedge core_clk);
+    idle_lanes();
+  endtask
+
+  initial begin
+    $timeformat(-9, 3, " ns", 12);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.7407;
+    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD6E8_FEB8_6659_FD93);
+    watchdog_ns = 100000.0;
+    note($sformatf("seed %0d, core period %0.4f ns, cfg period %0.1f ns", seed, core_period_ns, CFG_PERIOD_NS));
+
+    case (test_name)
+      "smoke":        run_smoke();
+      "random":       run_random();
+      "workload":     run_workload();
+      "reset_core":   run_reset_core();
+      "reset_cfg":    run_reset_cfg();
+      "reset_both":   run_reset_both();
+      "bist":         run_bist();
+      "malformed":    run_malformed();
+      "collision":    run_collision();
+      "worst_insert": run_worst_insert();
+      "seed_clear":   run_seed_clear();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
