@@ -1,0 +1,87 @@
+{
+  "top": "fle_slice",
+  "files": [
+    "rtl/fle_pkg.sv",
+    "rtl/fle_hash.sv",
+    "rtl/fle_clock_gate.sv",
+    "rtl/fle_sram_256x128.sv",
+    "rtl/fle_slice_march.sv",
+    "rtl/fle_slice_agent.sv",
+    "rtl/fle_slice_lane.sv",
+    "rtl/fle_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    }
+  ],
+  "reset": {
+    "port": "core_srst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "fle_tb",
+    "files": [
+      "rtl/fle_top_pkg.sv",
+      "rtl/fle_sync.sv",
+      "rtl/fle_reset_sync.sv",
+      "rtl/fle_reset_bridge.sv",
+      "rtl/fle_fifo_async.sv",
+      "rtl/fle_cfg_decoder.sv",
+      "rtl/fle_cfg_output.sv",
+      "rtl/fle_engine.sv",
+      "rtl/fle_sram_2048x39.sv",
+      "rtl/fle_locator.sv",
+      "rtl/fle_top.sv",
+      "model/fle_model_pkg.sv",
+      "tb/fle_tb.sv"
+    ],
+    "inc": [
+      "tests/cases"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=smoke",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_both",
+      "+test=bist",
+      "+test=malformed",
+      "+test=collision",
+      "+test=worst_insert",
+      "+test=seed_clear"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fle_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/fle_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
