@@ -1,0 +1,87 @@
+# Layout session setup
+
+set level $::env(FLOW_LEVEL)
+set build_dir $::env(FLOW_BUILD)
+set flow_dir [file dirname [file normalize [info script]]]
+set platform $::env(FLOW_HOME)/platforms/asap7
+if {![info exists ::env(PLATFORM_DIR)]} {
+    set ::env(PLATFORM_DIR) $platform
+}
+set lib_dir $platform/lib/NLDM
+source $flow_dir/$level/settings.tcl
+
+# Apply the settings of a trial run over the level's own
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source $::env(FLOW_VARIANT)
+}
+
+set_thread_count $::place(threads)
+
+# Call a tool's own step hook, if the make include names one
+proc flow_hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+        source $::env(FLOW_HOOKS)
+        if {[info commands hook_$name] ne ""} {
+            hook_$name
+        }
+    }
+}
+
+# Read technology, cells and macros
+proc read_views {corner} {
+    set platform $::platform
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach lef $::design(macro_lefs) {
+        read_lef $lef
+    }
+    set tag [dict get {slow SS fast FF typical TT} $corner]
+    foreach vt {LVT RVT SLVT} {
+        read_liberty $::lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+        read_liberty $::lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty $::lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        read_liberty $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    }
+    foreach lib $::design(macro_libs_$corner) {
+        read_liberty $lib
+    }
+}
+
+# Read the constraints with the test ports free, so that repair sees shift paths too
+proc read_constraints {} {
+    set ::free_test_ports 1
+    read_sdc $::design(sdc)
+    source $::platform/setRC.tcl
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDFL* ICG*}
+}
+
+# Open the database of an earlier stage
+proc open_stage {name} {
+    read_views slow
+    read_db $::build_dir/$name.odb
+    read_constraints
+}
+
+# Save a stage as database and DEF
+proc save_stage {name} {
+    write_db $::build_dir/$name.odb
+    write_def $::build_dir/$name.def
+    puts "saved $::build_dir/$name.odb"
+}
+
+# Report setup slack, hold slack and the worst paths
+proc report_stage {name} {
+    set report $::build_dir/reports/$name.rpt
+    file mkdir [file dirname $report]
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    report_worst_slack -max -digits 1 > $report
+    report_tns -digits 1 >> $report
+    report_worst_slack -min -digits 1 >> $report
+    report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    report_design_area >> $report
+}

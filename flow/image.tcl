@@ -1,0 +1,12 @@
+# Layout picture
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(IMAGE_LEFS) {
+    read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+save_image -resolution 0.2 $::env(IMAGE_PNG)
