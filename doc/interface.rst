@@ -137,8 +137,10 @@ its result side.
 
 ``key_ready[n]`` is 0:
 
-* while the core reset is asserted, and until the slice has cleared its tables
-  after it (about 300 cycles);
+* from the sixth ``core_clk`` edge after ``core_rst_n`` falls, through the
+  reset and until the slice has cleared its tables after it (259 cycles after
+  the slice's own reset ends). Keys accepted before then, and keys in flight
+  when the reset reaches the slice, may give no result;
 * while the slice runs a CLEAR or BIST command, from the cycle after the
   command reaches the slice until the tables are clear again;
 * for exactly one cycle for each table write cycle of the slice (both lanes of
@@ -444,8 +446,12 @@ Where requests meet
      - the engine starts no command; once the command FIFO is full,
        ``cfg_in_tready`` is 0
    * - core reset alone
-     - lanes not ready; commands in the FIFOs and their responses are lost;
-       a response beat already on ``cfg_out`` stays there until taken
+     - lanes not ready; every slice's seeds return to 0 and its tables and
+       locators are cleared; commands in the FIFOs and their responses are
+       lost; a response beat already on ``cfg_out`` stays there until taken
+   * - configuration reset, ``cfg_in_tready`` and ``cfg_out_tvalid``
+     - ``cfg_in_tready`` is 0 from the fourth ``cfg_clk`` edge after
+       ``cfg_rst_n`` falls until both FIFO halves have left reset
    * - core reset while a packet's beats arrive
      - the packet is dropped through its ``tlast`` and gets no response
    * - configuration reset alone
