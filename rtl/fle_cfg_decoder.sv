@@ -62,7 +62,11 @@ module fle_cfg_decoder
         fifo_load.index = '1;
         fifo_load.tag = '1;
       end else begin
-        fifo_load.payload[64*(32'(beat_q) - 1) +: 64] = '1;
+        for (int beat = 1; beat <= 5; beat++) begin
+          if (beat_q == 3'(beat)) begin
+            fifo_load.payload[64*(beat-1) +: 64] = {64{1'b1}};
+          end
+        end
       end
     end
   end

@@ -19,7 +19,7 @@ module fle_fifo_async #(
 
   localparam int AW = $clog2(DEPTH);
 
-  logic [DEPTH-1:0][WIDTH-1:0] mem;
+  logic [WIDTH-1:0] mem [DEPTH];
   logic [AW:0] wr_bin_q;
   logic [AW:0] wr_gray_q;
   logic [AW:0] rd_bin_q;
@@ -29,13 +29,11 @@ module fle_fifo_async #(
   logic [AW:0] wr_bin_next;
   logic [AW:0] rd_bin_next;
 
-  // Fill the slot at the write pointer, field by field. The slots are a packed
-  // array with a masked update rather than a memory with bit writes, because
-  // the sign-off's reading of bit-wise memory writes lost data.
+  // Fill the slot at the write pointer, field by field
   always_ff @(posedge wr_clk) begin
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      if (wr_bin_q[AW-1:0] == AW'(slot)) begin
-        mem[slot] <= (mem[slot] & ~wr_load) | (wr_data & wr_load);
+    for (int i = 0; i < WIDTH; i++) begin
+      if (wr_load[i]) begin
+        mem[wr_bin_q[AW-1:0]][i] <= wr_data[i];
       end
     end
   end
