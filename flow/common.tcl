@@ -85,3 +85,26 @@ proc report_stage {name} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
     report_design_area >> $report
 }
+
+# Write the figures that CI holds against the pending list
+proc report_gate {name} {
+    set gate [open $::build_dir/reports/$name.gate w]
+    puts $gate "setup_slack_ps [sta::format_time [sta::worst_slack_cmd max] 1]"
+    puts $gate "hold_slack_ps [sta::format_time [sta::worst_slack_cmd min] 1]"
+    with_output_to_variable setup_text {check_setup -verbose}
+    set problems [llength [lsearch -all -inline -not [split $setup_text "\n"] {}]]
+    puts $gate "check_setup_lines $problems"
+    foreach line [split $setup_text "\n"] {
+        if {$line ne ""} {
+            puts $gate "check_setup: $line"
+        }
+    }
+    foreach net {VDD VSS} {
+        if {[catch {check_power_grid -net $net} message]} {
+            puts $gate "grid_$net fail"
+        } else {
+            puts $gate "grid_$net ok"
+        }
+    }
+    close $gate
+}

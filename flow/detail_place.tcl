@@ -17,4 +17,5 @@ source $flow_dir/check_scan.tcl
 estimate_parasitics -placement
 flow_hook after_repair
 report_stage 5_placed
+report_gate 5_placed
 save_stage 5_placed

@@ -10,6 +10,15 @@ fle_slice_RTL = rtl/fle_pkg.sv rtl/fle_clock_gate.sv rtl/fle_sram_256x128.sv rtl
 fle_slice_MACRO_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib
 fle_slice_MACRO_LEFS = $(ASAP7_DIR)/lef/fakeram_256x128.lef
 
+# The top reads the slice as a hardened block, so only the hash unit and its
+# package are shared
+FLE_TOP_RTL = rtl/fle_pkg.sv rtl/fle_top_pkg.sv rtl/fle_sync.sv rtl/fle_reset_sync.sv \
+	rtl/fle_reset_bridge.sv rtl/fle_fifo_async.sv rtl/fle_cfg_decoder.sv rtl/fle_cfg_output.sv \
+	rtl/fle_hash.sv rtl/fle_engine.sv rtl/fle_sram_2048x39.sv rtl/fle_locator.sv rtl/fle_top.sv
+fle_top_RTL = $(FLE_TOP_RTL)
+fle_top_MACRO_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram7_2048x39.lib build/fle_slice/views/fle_slice_ss.lib
+fle_top_MACRO_LEFS = $(ASAP7_DIR)/lef/fakeram7_2048x39.lef build/fle_slice/views/fle_slice.lef
+
 FLOW_COMMON = flow/common.tcl flow/flow.mk tools/tools.mk tools/layout_hooks.tcl
 
 .PHONY: FORCE
@@ -37,7 +46,7 @@ build/synth/$(1)/$(1).v: build/$(1)/stamps/synth
 	$$(call synthesis_command,$(1),$$($(1)_RTL),$$($(1)_MACRO_LIBS),$$($(1)_MACRO_LEFS))
 
 build/$(1)/stamps/floorplan: FORCE build/synth/$(1)/$(1).v
-	$$(call write_stamp,build/synth/$(1)/$(1).v $$($(1)_SDC) $$($(1)_SETTINGS) $$(wildcard flow/$(1)/*.tcl) \
+	$$(call write_stamp,build/synth/$(1)/$(1).v $$($(1)_MACRO_LEFS) $$($(1)_SDC) $$($(1)_SETTINGS) $$(wildcard flow/$(1)/*.tcl) \
 		flow/floorplan.tcl flow/scan_swap.tcl $$(FLOW_COMMON))
 
 build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan
