@@ -19,3 +19,10 @@ if {![info exists ::free_test_ports] || !$::free_test_ports} {
 source constraints/fle_derate.sdc
 source constraints/fle_top.ports.sdc
 source constraints/fle_top.crossings.sdc
+
+# Scan chains shift only in shift mode, which times them at 10 ns. Here scan_en
+# is held at 0, so a scan input reaches no register and a scan output is never
+# sampled. The slices' timing views cannot see that case analysis behind their
+# own scan pins, so the scan inputs are held too and the scan outputs are cut.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]

@@ -33,7 +33,16 @@ proc scan_loads {net} {
 # Walk every chain from its scan input to its scan output
 set total 0
 set failures 0
-for {set index 0} {$index < $::scan(chains)} {incr index} {
+# Walk the chains that this level stitches; the top's others pass to the slices
+set chain_ports {}
+if {[info exists ::scan(chain_ports)]} {
+    set chain_ports $::scan(chain_ports)
+} else {
+    for {set index 0} {$index < $::scan(chains)} {incr index} {
+        lappend chain_ports $index
+    }
+}
+foreach index $chain_ports {
     set net [[$block findBTerm scan_in\[$index\]] getNet]
     set length 0
     set end ""

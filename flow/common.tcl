@@ -53,6 +53,9 @@ proc read_views {corner} {
 # Read the constraints with the test ports free, so that repair sees shift paths too
 proc read_constraints {} {
     set ::free_test_ports 1
+    if {[info exists ::place(free_test_ports)]} {
+        set ::free_test_ports $::place(free_test_ports)
+    }
     read_sdc $::design(sdc)
     source $::platform/setRC.tcl
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDFL* ICG*}
@@ -100,7 +103,12 @@ proc report_gate {name} {
         }
     }
     foreach net {VDD VSS} {
-        if {[catch {check_power_grid -net $net} message]} {
+        # Check a grid fed at bumps, which has no supply pin, as it stands
+        set options {}
+        if {[llength [[[ord::get_db_block] findNet $net] getBTerms]] == 0} {
+            lappend options -dont_require_terminals
+        }
+        if {[catch {check_power_grid -net $net {*}$options} message]} {
             puts $gate "grid_$net fail"
         } else {
             puts $gate "grid_$net ok"

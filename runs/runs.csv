@@ -3,3 +3,12 @@ slice-01,2026-12-22,fle_slice,placed,23.0,0.0,-10.1,0.0987,,31169
 slice-02,2026-12-22,fle_slice,placed,29.3,0.0,-12.1,0.0988,,31194
 slice-03,2026-12-22,fle_slice,placed,20.6,0.0,13.1,0.0992,,31360
 slice-04,2026-12-22,fle_slice,placed,27.2,0.0,14.8,0.0995,,31331
+top-01,2026-12-22,fle_top,routed,,,,0.0971,1592,
+top-02,2026-12-22,fle_top,routed,,,,0.0999,0,
+top-03,2026-12-22,fle_top,placed,-645.4,-3325630.4,14.8,,,196803
+top-04,2026-12-22,fle_top,placed,35.6,0.0,24.7,0.0996,,196885
+top-05,2026-12-22,fle_top,placed,-529.5,-156894.2,28.7,0.0995,,197295
+top-06,2026-12-22,fle_top,placed,26.5,0.0,24.7,0.0988,,196997
+top-07,2026-12-22,fle_top,placed,-369.0,-328493.1,21.8,0.0998,,197506
+top-08,2026-12-22,fle_top,placed,-453.6,-156063.5,26.2,0.0997,,197128
+top-09,2026-12-22,fle_top,placed,31.6,0.0,24.8,0.0987,,196916

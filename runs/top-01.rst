@@ -20,11 +20,10 @@ the macro edge, and the macro obstructs M4 over its whole outline. Once the
 macro is turned, M4 runs along that edge, so a wire cannot enter the pin on M4,
 and the enclosure of a via from M5 overlaps the obstruction. This held with
 every pin centred on an M5 track and an M4 track, and with the access vias
-kept inside the pins (``-via_in_pin_bottom_layer M4 -via_in_pin_top_layer
-M5``)::
-
-    [ERROR DRT-0073] No access point for u_locator7/clk (fakeram7_2048x39). 736 pins have none
-    Violations left: 736 Short on M4, 604 Metal Spacing on M4, 144 Corner Spacing on M4, ...
+kept inside the pins (``pin_access -via_in_pin_bottom_layer M4
+-via_in_pin_top_layer M5``). The router found no access point for any of the
+736 locator pins, and a detailed route forced through left 1,592 violations,
+among them 736 shorts on M4, one at each locator pin.
 
 Upright (R0 and MY), every pin is reached from the west or east on M4 and the
 same netlist routes clean. The locators therefore stand upright in one row of

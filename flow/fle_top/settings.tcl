@@ -1,0 +1,98 @@
+# fle_top settings
+
+# Design
+set ::design(top) fle_top
+set ::design(slice_cell) fle_slice
+set ::design(locator_cell) fakeram7_2048x39
+set ::design(slice_instances) {u_slice0 u_slice1 u_slice2 u_slice3}
+set ::design(sdc) constraints/fle_top.func.sdc
+
+# The slice comes in as an abstract with its own timing views
+set ::design(slice_views) build/fle_slice/views
+if {[info exists ::env(SLICE_VIEWS)]} {
+    set ::design(slice_views) $::env(SLICE_VIEWS)
+}
+set ::design(macro_lefs) [list \
+    $::env(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef \
+    $::design(slice_views)/fle_slice.lef]
+set ::design(macro_libs_slow) [list \
+    $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_2048x39.lib \
+    $::design(slice_views)/fle_slice_ss.lib]
+set ::design(macro_libs_fast) [list \
+    $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_2048x39.lib \
+    $::design(slice_views)/fle_slice_ff.lib]
+
+# Floorplan
+set ::floorplan(site) asap7sc7p5t
+set ::floorplan(row_height) 0.270
+set ::floorplan(margin) 2.160
+set ::floorplan(max_utilization) 0.70
+set ::floorplan(channel_max) 12.0
+set ::floorplan(south_rows) 24
+set ::floorplan(macro_halo) 1.080
+
+# Macros are placed on a grid that keeps their pins on the M3, M5 and site grids
+# (0.432 um in x) and on the M4 and M6 tracks (0.192 um in y).
+set ::floorplan(macro_x_grid) 0.432
+set ::floorplan(macro_y_grid) 0.192
+
+# Locators lie in the north strip: "rotated" puts them in two rows of four with
+# the update engine between the rows, "upright" in one row of eight.
+# Turned by 90 degrees, no pin of the locators could be reached by the router
+# (runs/top-01.rst), so they stand upright.
+set ::floorplan(locator_style) upright
+set ::floorplan(rotated_below) 8.100
+set ::floorplan(rotated_between) 13.500
+set ::floorplan(rotated_above) 2.700
+set ::floorplan(upright_below) 4.320
+set ::floorplan(upright_above) 4.320
+
+# Taps
+set ::floorplan(tap_cell) TAPCELL_ASAP7_75t_L
+set ::floorplan(tap_distance) 25
+
+# Pins
+set ::pins(horizontal_layer) M4
+set ::pins(vertical_layer) M5
+set ::pins(edge_keepout) 4.0
+
+# Power
+set ::power(grid) flow/pdn_top.tcl
+set ::power(macro_halo) 1.080
+set ::power(bump_pitch) 50.0
+set ::power(pad_size) 16.0
+set ::power(m7_width) 0.544
+set ::power(m7_pitch) 10.8
+set ::power(m8_width) 1.600
+set ::power(m8_pitch) 6.25
+set ::power(m6_m7_cut_pitch) 0.078
+set ::power(m8_m9_cut_pitch) 0.114
+
+# A VDD and a VSS strap on M9 lie under each bump column. At 5.6 um each pair
+# fits under a 16 um pad, and the first VDD strap still starts inside the core.
+set ::power(m9_width) 5.600
+
+# Placement
+set ::place(density) 0.60
+set ::place(padding) 0
+set ::place(threads) 4
+
+# Hold scan_en and test_mode off as the functional mode does. The top's scan
+# enable reaches every register of the die, which 741 ps cannot time, and
+# shift mode times it at 10 ns.
+set ::place(free_test_ports) 0
+
+# Scan
+set ::scan(core_chains) {32 33 34}
+set ::scan(cfg_chains) {35}
+set ::scan(slice_chains) 8
+set ::scan(chains) 4
+set ::scan(chain_ports) {32 33 34 35}
+set ::scan(cell_map) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set ::scan(stitch) flow/fle_top/scan_stitch.tcl
+set ::scan(no_end) {*meta_q*}
+
+# Routing
+set ::route(signal_layers) M2-M7
+set ::route(clock_layers) M4-M7
+set ::route(power_only_layers) {M8 M9}

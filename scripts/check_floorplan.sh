@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Floorplan and scan targets of the placed top
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+export QT_QPA_PLATFORM=offscreen
+status=0
+
+# Check the placed top; every item must pass
+echo "check_floorplan: placed fle_top"
+if ! FLOORPLAN_DEF=build/fle_top/5_placed.def openroad -no_init -exit scripts/check_floorplan.tcl \
+    > build/fle_top/check_floorplan.log 2>&1; then
+  grep "^FAIL" build/fle_top/check_floorplan.log
+  status=1
+fi
+tail -n 1 build/fle_top/check_floorplan.log
+
+# Check the wrong case; it must fail on every expected item
+echo "check_floorplan: wrong case from tests/cases/floorplan"
+FLOORPLAN_DEF=tests/cases/floorplan/wrong_floorplan.def \
+  FLOORPLAN_SETTINGS=tests/cases/floorplan/wrong_settings.tcl \
+  openroad -no_init -exit scripts/check_floorplan.tcl > build/fle_top/check_floorplan_case.log 2>&1
+case_status=$?
+if [ $case_status -ne 1 ]; then
+  echo "check_floorplan: the wrong case exited $case_status, not 1"
+  status=1
+fi
+while read -r item; do
+  case $item in
+    "#"* | "") continue ;;
+  esac
+  if ! grep -q "^FAIL $item:" build/fle_top/check_floorplan_case.log; then
+    echo "check_floorplan: the wrong case did not fail $item"
+    status=1
+  fi
+done < tests/cases/floorplan/expected_failures.txt
+
+if [ $status -eq 0 ]; then
+  echo "check_floorplan: PASS"
+else
+  echo "check_floorplan: FAIL"
+fi
+exit $status
