@@ -1,0 +1,46 @@
+# Irenal-FLE build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+FLOW_LEVELS := fle_slice fle_top
+
+include flow/flow.mk
+include tb/bench.mk
+include tests/model/model.mk
+include tools/equivalence.mk
+
+SIGNOFF_JOBS ?= 4
+
+.PHONY: help test flow check-floorplan flow-gate signoff doc-images
+
+help:
+	@echo "make test             the CI checks (scripts/ci.sh)"
+	@echo "make tb-run           every testbench run"
+	@echo "make model-tests      reference model tests"
+	@echo "make flow             both levels through detailed placement, with the slice views"
+	@echo "make check-floorplan  placed layouts against the floorplan and scan targets"
+	@echo "make equivalence      last layout netlists against the RTL"
+	@echo "make signoff          the sign-off command on both levels, slice first"
+
+test:
+	scripts/ci.sh
+
+# Both levels through the last stage the flow has today
+flow: fle_slice-views fle_slice-image fle_top-placed fle_top-image
+
+flow-gate: flow
+	python3 scripts/flow_gate.py
+
+check-floorplan: flow
+	scripts/check_floorplan.sh
+
+# The whole sign-off, slice first since the top reads its result
+signoff: flow
+	signoff run signoff/fle_slice.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/fle_top.toml -j $(SIGNOFF_JOBS)
+
+# Pictures for the README, scaled from the flow's own
+doc-images: flow
+	convert build/fle_top/fle_top_placed.png -resize 900x doc/images/fle_top_placed.png
+	convert build/fle_slice/fle_slice_placed.png -resize 500x doc/images/fle_slice_placed.png

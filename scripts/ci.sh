@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+jobs=${CI_JOBS:-4}
+failed=()
+
+step() {
+  echo
+  echo "== ci: $1 ($(date -u +%H:%M:%S))"
+}
+
+run() {
+  local name=$1
+  shift
+  if "$@"; then
+    echo "ci: $name passed"
+  else
+    echo "ci: $name FAILED"
+    failed+=("$name")
+  fi
+}
+
+# Sign-off function checks on the RTL, one level at a time
+step "lock, design and bench of fle_top, with mutants"
+run signoff-top signoff run signoff/fle_top.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_fle_top
+
+step "lock, design and bench of fle_slice"
+run signoff-slice signoff run signoff/fle_slice.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_fle_slice
+
+# Reference model
+step "reference model tests"
+run model make --no-print-directory model-tests
+
+# Layout at full size, as far as the flow goes
+step "layout flow of both levels"
+run flow make --no-print-directory flow
+
+step "flow results against the pending list"
+run flow-gate python3 scripts/flow_gate.py
+
+step "floorplan and scan targets"
+run floorplan make --no-print-directory check-floorplan
+
+# Equivalence of the last netlist with the RTL
+step "equivalence"
+run equivalence make --no-print-directory equivalence
+
+# Constraints and taps on the placed layouts
+step "early sign-off of fle_slice"
+run early-slice signoff run signoff/fle_slice.toml --early build/fle_slice/5_placed.def -j "$jobs" --out build/signoff/ci_early_fle_slice
+
+step "early sign-off of fle_top"
+run early-top signoff run signoff/fle_top.toml --early build/fle_top/5_placed.def -j "$jobs" --out build/signoff/ci_early_fle_top
+
+echo
+if [ ${#failed[@]} -eq 0 ]; then
+  echo "ci: PASS"
+else
+  echo "ci: FAIL (${failed[*]})"
+  exit 1
+fi
