@@ -5,6 +5,10 @@ SHELL := /bin/bash
 
 FLOW_LEVELS := fle_slice fle_top
 
+# Installed kit and flow platform
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
 include flow/flow.mk
 include tb/bench.mk
 include tests/model/model.mk
