@@ -11,13 +11,42 @@ module fakeram7_2048x39 (
 
   logic [38:0] mem [2048];
 
+  // Planted fault, +locator_fault=ADDRESS:MASK:VALUE:BIT, armed and applied as in the
+  // table model: the first write of ADDRESS whose data matches VALUE under MASK, and
+  // is neither all zeros nor all ones, makes later reads of ADDRESS return BIT as 1.
+  bit          fault_on;
+  bit          fault_armed;
+  logic [10:0] fault_address;
+  logic [38:0] fault_mask;
+  logic [38:0] fault_value;
+  int          fault_bit;
+
+  initial begin
+    string spec;
+    fault_armed = 1'b0;
+    fault_on = 1'b0;
+    if ($value$plusargs("locator_fault=%s", spec)) begin
+      if ($sscanf(spec, "%h:%h:%h:%d", fault_address, fault_mask, fault_value, fault_bit) != 4
+          || fault_bit < 0 || fault_bit > 38)
+        $fatal(1, "fakeram7_2048x39: cannot read +locator_fault=%s", spec);
+      fault_on = 1'b1;
+    end
+  end
+
   // A write replaces the word and the read returns the old one. An idle cycle leaves no valid data.
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
+        if (fault_on && addr_in == fault_address && (wd_in & fault_mask) == fault_value
+            && wd_in != '0 && wd_in != '1) begin
+          fault_armed <= 1'b1;
+        end
       end
       rd_out <= mem[addr_in];
+      if (fault_on && fault_armed && !we_in && addr_in == fault_address) begin
+        rd_out[fault_bit] <= 1'b1;
+      end
     end else begin
       rd_out <= 'x;
     end

@@ -280,6 +280,7 @@ module fle_tb;
   bit lane_in_init [LANES];
 
   int maintenance_open [SLICES];
+  logic [17:0] bist_fail_expect [SLICES];
   int maintenance_stretch [SLICES];
   int maintenance_longest [SLICES];
 
@@ -517,6 +518,13 @@ module fle_tb;
     entry.dropped = 1'b0;
     entry.drop_ns = 0.0;
     entry.maintenance = well_formed && (opcode == OP_CLEAR || opcode == OP_BIST);
+
+    // Apply a planted SRAM fault to the BIST response
+    if (well_formed && opcode == OP_BIST && bist_fail_expect[slice] != '0) begin
+      entry.beat[15:8] = ST_BIST_FAIL;
+      entry.beat[63:46] = bist_fail_expect[slice];
+      bist_fail_expect[slice] = '0;
+    end
     states.push_back(next);
     expected.push_back(entry);
     last_framed = entry.beat;
@@ -890,6 +898,7 @@ module fle_tb;
       maintenance_stretch[slice] = 0;
       maintenance_longest[slice] = 0;
       probe_key[slice] = '0;
+      bist_fail_expect[slice] = '0;
     end
     foreach (status_count[i]) status_count[i] = 0;
     states.push_back(fresh_model());
@@ -1199,6 +1208,13 @@ module fle_tb;
     for (int i = 0; i < 5; i++) send_simple(OP_NOP, i % SLICES);
     repeat (60) @(negedge core_clk);
     core_reset_pulse();
+
+    // Drop the waiting responses outright. The commands had long settled, so only
+    // the beat already on cfg_out may still arrive, and it was matched when offered.
+    foreach (expected[i]) begin
+      expected[i].dropped = 1'b1;
+      expected[i].drop_ns = $realtime;
+    end
     repeat (40) @(negedge core_clk);
     set_out_ready(1'b1);
     wait_ready();
@@ -1376,7 +1392,102 @@ module fle_tb;
     idle_lanes();
   endtask
 
-  // BIST in mid-traffic
+  // Planted SRAM faults
+
+  // Arm +table_fault in counter bank 1 of a slice. PRESET writes both copies, so
+  // the BIST of the slice must flag the bank in copy 0 and copy 1.
+  task automatic plant_table_fault(int slice);
+    int bank = 1;
+    string spec;
+    logic [7:0] address;
+    logic [63:0] mask;
+    logic [63:0] value;
+    int bit_index;
+
+    if (!$value$plusargs("table_fault=%s", spec)) return;
+    if ($sscanf(spec, "%h:%h:%h:%d", address, mask, value, bit_index) != 4 || (value & mask) != value) begin
+      fail($sformatf("cannot plant +table_fault=%s", spec));
+      return;
+    end
+    note($sformatf("planting a table fault: slice %0d counter bank %0d word 0x%02h bit %0d", slice, bank, address, bit_index));
+    send_preset(slice, bank, address, {64'h0, value});
+    wait_responses();
+    bist_fail_expect[slice] |= (18'd1 << bank) | (18'd1 << (8 + bank));
+  endtask
+
+  // Arm +locator_fault with an INSERT at its address whose entry matches in one
+  // locator of the pair only
+  task automatic plant_locator_fault(int slice);
+    string spec;
+    logic [10:0] address;
+    logic [38:0] mask;
+    logic [38:0] value;
+    int bit_index;
+    logic [319:0] key;
+    logic [1:0] armed_half;
+    int tries = 0;
+
+    if (!$value$plusargs("locator_fault=%s", spec)) return;
+    if ($sscanf(spec, "%h:%h:%h:%d", address, mask, value, bit_index) != 4 || index_in_use(slice, address)) begin
+      fail($sformatf("cannot plant +locator_fault=%s in slice %0d", spec, slice));
+      return;
+    end
+
+    // Find a key whose entry arms exactly one half, whatever bank it lands in
+    do begin
+      logic [63:0] indices;
+      key = random_key();
+      indices = fle_indices(key, ahead().seeds(slice));
+      armed_half = 2'b11;
+      for (int bank = 0; bank < 4; bank++) begin
+        logic [77:0] entry = fle_locator_entry(2'(bank), indices);
+        if ((entry[38:0] & mask) != value) armed_half[0] = 1'b0;
+        if ((entry[77:39] & mask) != value) armed_half[1] = 1'b0;
+      end
+      tries++;
+    end while (armed_half != 2'b01 && armed_half != 2'b10 && tries < 10000);
+    if (armed_half != 2'b01 && armed_half != 2'b10) begin
+      fail($sformatf("no key arms one locator for +locator_fault=%s", spec));
+      return;
+    end
+
+    note($sformatf("planting a locator fault: slice %0d locator %0d entry 0x%03h bit %0d",
+                   slice, armed_half[1], address, bit_index));
+    insert_and_wait(slice, address, key);
+    if (last_delivered[15:8] != ST_OK) fail("the insert that arms the locator fault was refused");
+    bist_fail_expect[slice] |= 18'd1 << (16 + int'(armed_half[1]));
+  endtask
+
+  // CLEAR from idle: each lane of the slice must fall once and stay off to the end
+  task automatic clear_from_idle(int slice);
+    int falls [2] = '{0, 0};
+    logic [1:0] previous;
+    bit answered = 1'b0;
+
+    wait_responses();
+    repeat (20) @(negedge core_clk);
+    previous = key_ready[2*slice +: 2];
+    fork
+      begin
+        send_simple(OP_CLEAR, slice);
+        wait_responses();
+        repeat (4) @(negedge core_clk);
+        answered = 1'b1;
+      end
+      while (!answered) begin
+        @(negedge core_clk);
+        for (int lane = 0; lane < 2; lane++)
+          if (previous[lane] === 1'b1 && key_ready[2*slice+lane] === 1'b0) falls[lane]++;
+        previous = key_ready[2*slice +: 2];
+      end
+    join
+    for (int lane = 0; lane < 2; lane++)
+      if (falls[lane] != 1)
+        fail($sformatf("lane %0d: key_ready fell %0d times during a CLEAR of slice %0d from idle",
+                       2*slice + lane, falls[lane], slice));
+  endtask
+
+  // BIST in mid-traffic, with planted faults in slice 2 when the run names them
   task automatic run_bist();
     logic [10:0] old_index;
 
@@ -1400,6 +1511,20 @@ module fle_tb;
     wait_responses();
     repeat (100) @(negedge core_clk);
     for (int i = 0; i < 3; i++) insert_and_wait(1, free_index(1), random_key());
+    repeat (200) @(negedge core_clk);
+
+    note("CLEAR of slice 1 from idle");
+    clear_from_idle(1);
+    repeat (100) @(negedge core_clk);
+
+    note("BIST of slice 2");
+    plant_table_fault(2);
+    plant_locator_fault(2);
+    lane_duty = 25;
+    send_simple(OP_BIST, 2);
+    wait_responses(100000);
+    lane_duty = 80;
+    note($sformatf("BIST of slice 2 answered %h", last_delivered));
     repeat (200) @(negedge core_clk);
     idle_lanes();
   endtask
@@ -1491,6 +1616,16 @@ module fle_tb;
     join
     wait_responses();
     if (!saw_cfg_backpressure) fail("cfg_in_tready never fell while responses were held back");
+
+    // Step the response FIFO pointers through every position while it fills
+    note("eight bursts of seven responses behind cfg_out_tready");
+    for (int burst = 0; burst < 8; burst++) begin
+      set_out_ready(1'b0);
+      for (int i = 0; i < 7; i++) send_simple(OP_NOP, i % SLICES);
+      repeat (100) @(negedge core_clk);
+      set_out_ready(1'b1);
+      wait_responses();
+    end
     repeat (100) @(negedge core_clk);
     idle_lanes();
   endtask
@@ -1540,6 +1675,33 @@ module fle_tb;
     if (last_framed[41:40] != 2'd0) fail("the first key of the pair is not stored on bank 0 in the model");
     send_insert(slice, free_index(slice), DUPLICATE_KEY_B);
     expect_status("stored duplicate", ST_DUPLICATE);
+  endtask
+
+  // Flows in word 0 of every pointer bank, each insert steered by its counters,
+  // then lookups of all of them. A commit must leave the banks it does not write alone.
+  task automatic word_zero_case(int slice);
+    logic [319:0] key;
+    logic [63:0] indices;
+
+    note($sformatf("flows in pointer word 0 of every bank of slice %0d", slice));
+    for (int bank = 0; bank < 4; bank++) begin
+      do begin
+        key = random_key();
+        indices = fle_indices(key, ahead().seeds(slice));
+      end while (indices[13*bank+5 +: 8] != 8'h00);
+      for (int other = 0; other < 4; other++)
+        preset_counter(slice, other, indices[13*other +: 13], other == bank ? 4'd0 : 4'd14);
+      insert_and_wait(slice, free_index(slice), key);
+      if (last_delivered[15:8] != ST_OK || last_delivered[41:40] != 2'(bank))
+        note($sformatf("word-0 flow for bank %0d answered %h", bank, last_delivered));
+    end
+    insert_and_wait(slice, free_index(slice), random_key());
+
+    lane_duty = 100;
+    lane_hit_share = 100;
+    repeat (300) @(negedge core_clk);
+    lane_duty = 80;
+    lane_hit_share = 60;
   endtask
 
   task automatic run_collision();
@@ -1602,6 +1764,7 @@ module fle_tb;
     send_preset(3, 2, indices[38:31], '0);
     insert_and_wait(3, free_index(3), stored);
 
+    word_zero_case(0);
     repeat (200) @(negedge core_clk);
     probe_enabled = 1'b0;
     idle_lanes();
@@ -1610,27 +1773,27 @@ module fle_tb;
   // Directed insert with many movers
   `include "worst_insert.svh"
 
-  task automatic run_worst_insert();
+  task automatic replay_worst(int slice);
     logic [63:0] beats [$];
     logic lasts [$];
+    logic [10:0] indices [$];
 
-    start_run();
-    wait_ready();
-    lane_duty = 60;
-    lane_hit_share = 70;
-
-    note($sformatf("replaying %0d beats, the last packet an insert with %0d movers", WORST_BEATS, WORST_MOVERS));
+    note($sformatf("replaying %0d beats on slice %0d, the last packet an insert with %0d movers",
+                   WORST_BEATS, slice, WORST_MOVERS));
     foreach (WORST_STREAM[i]) begin
       beats.push_back(WORST_STREAM[i][63:0]);
       lasts.push_back(WORST_STREAM[i][64]);
       if (!WORST_STREAM[i][64]) continue;
+      beats[0][9:8] = 2'(slice);
       if (i == WORST_BEATS - 1) begin
         wait_responses();
         repeat (50) @(negedge core_clk);
         probe_enabled = 1'b1;
       end
-      if (beats[0][7:0] == OP_INSERT)
-        add_to_pool(WORST_SLICE, {beats[5], beats[4], beats[3], beats[2], beats[1]});
+      if (beats[0][7:0] == OP_INSERT) begin
+        add_to_pool(slice, {beats[5], beats[4], beats[3], beats[2], beats[1]});
+        indices.push_back(beats[0][26:16]);
+      end
       send_packet(beats, lasts);
       if (beats[0][7:0] == OP_CLEAR || beats[0][7:0] == OP_BIST) wait_responses();
       beats.delete();
@@ -1642,7 +1805,27 @@ module fle_tb;
     wait_probes();
     probe_enabled = 1'b0;
     note($sformatf("worst insert: %0d movers, %0d table write cycles", WORST_MOVERS, WORST_TABLE_WRITES));
+
+    // Read back the bank of every flow, movers included
+    note("querying every flow of the slice");
+    foreach (indices[i]) send_simple(OP_QUERY, slice, indices[i]);
+    wait_responses();
+  endtask
+
+  task automatic run_worst_insert();
+    start_run();
+    wait_ready();
+    lane_duty = 60;
+    lane_hit_share = 70;
+    replay_worst(WORST_SLICE);
     repeat (200) @(negedge core_clk);
+
+    // Look up every flow of the crowded buckets on both lanes of another slice
+    replay_worst(3);
+    note("lookups of stored flows only");
+    lane_duty = 100;
+    lane_hit_share = 100;
+    repeat (400) @(negedge core_clk);
     idle_lanes();
   endtask
 
