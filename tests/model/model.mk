@@ -9,6 +9,7 @@ MODEL_CASES := tests/cases/duplicate_pair.svh tests/cases/worst_insert.svh
 .PHONY: model-tests model-cases
 
 $(MODEL_BUILD)/obj/Vmodel_tests: $(MODEL_SOURCES) $(MODEL_CASES)
+	@mkdir -p $(MODEL_BUILD)/obj
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
 		--top-module model_tests -Itests/cases -Mdir $(MODEL_BUILD)/obj $(MODEL_SOURCES)
 
