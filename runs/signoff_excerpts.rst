@@ -40,11 +40,17 @@ Function checks of fle_top on the RTL::
     figures: bench_latency_cycles=8 bench_write_stall_excess=224 bench_insert_cycles=32 bench_lookup_rate_milli=7823 bench_busy_start_ns=3428 bench_busy_end_ns=5579 bench_idle_start_ns=5596 bench_idle_end_ns=5891
     SIGNOFF PARTIAL fle_top (not signed off): 3 passed; not run: coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
 
-Mutant check of fle_top on the RTL, after the decoder's payload enables
-were rewritten (the survivors' lines are left out; ``signoff/pending`` names
-them)::
+Mutant check of fle_top on the RTL with the planted-fault BIST run and the
+directed checks for the earlier survivors. Both bars passed; the one failed
+item is the pending row for the earlier miss, which nothing failed under any
+more and which was then removed. The survivors' lines are left out here; the
+README names them::
 
-    signoff 1.6d: fle_top (block, asap7); logs in /var/cache/fle-build/signoff/top_mutants
-    FAIL  mutants      1 of 2 items passed, 1427 s
-            fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent); see /var/cache/fle-build/signoff/top_mutants/mutants/mutants.csv
-    SIGNOFF FAIL fle_top (not signed off): 0 passed; failed: mutants; not run: lock, design, bench, coverage, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+    signoff 1.6d: fle_top (block, asap7); logs in build/signoff/mut
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  design       14 of 14 items passed, 12 s
+    PASS  bench        16 of 16 items passed, 98 s
+    FAIL  mutants      2 of 3 items passed, 1042 s
+            fail pending/all: nothing fails under the pending row fle_top:mutants:all: remove the row
+    figures: bench_latency_cycles=8 bench_write_stall_excess=224 bench_insert_cycles=32 bench_lookup_rate_milli=7823 bench_busy_start_ns=3428 bench_busy_end_ns=5579 bench_idle_start_ns=5596 bench_idle_end_ns=5891
+    SIGNOFF FAIL fle_top (not signed off): 2 passed; failed: mutants; not applicable: lock; not run: coverage, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record

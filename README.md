@@ -42,13 +42,17 @@ The runs are recorded in `runs/`.
 Closed: the specification and interface, the reference model and its
 tests, the RTL of both levels at full size (`PIPES` = 2, 72 SRAMs), the
 testbench (twelve runs, all passing on the RTL and in the sign-off's own
-build), constraints for both modes at both levels, and the flow through
+build, with a BIST run that reports planted SRAM faults), constraints for both modes at both levels, and the flow through
 detailed placement at both levels with placed slow-corner timing met.
 
 Open:
 
-- the mutant check at the top catches 22 of 30 mutants over all modules
-  (85% needed) and 14 of 20 in control logic (70% needed);
+- four mutants survive the top's mutant check, which passes both bars (29 of
+  30 over all modules, 17 of 20 in control logic): one extra counter raised
+  by RAISE in slice 1 (visible at the ports, no test yet), and three that are
+  argued not to show at the ports (a locator read-select term, the
+  configuration side's reset request at the minimum reset length, and a slice
+  readiness check that always agrees when a command is issued);
 - write-stall excess, the worst insertion time and the capacity without
   PRESET, as in the table;
 - the outline ratio, set by the upright locators;
