@@ -90,5 +90,5 @@ you want the builds outside the checkout.
   resets and budgets.
 - `doc/interface.rst`: ports, packets and behaviour at the ports.
 - `doc/integration.rst`: notes for chip integration.
-- `doc/design_review.rst`: the faults found in the plan and what covers them.
+- `doc/design_review.rst`: the faults found by reviewing the design, and the test or run that covers each.
 - `flow/README.rst`: the layout flow.
