@@ -42,6 +42,8 @@ module fle_slice
   logic [159:0]                  seed_q;
 
   logic [PIPES-1:0]              lane_busy;
+  logic [PIPES-1:0]              lane_accepted;
+  logic                          busy_q;
   logic [PIPES*BANKS*WORD_BITS-1:0] counter_words;
   logic [PIPES*BANKS*WORD_BITS-1:0] pointer_words;
 
@@ -51,6 +53,7 @@ module fle_slice
   logic [BANKS*WORD_BITS-1:0]    agent_wdata;
   logic                          agent_capture;
   logic                          agent_busy;
+  logic                          agent_accepted;
 
   logic                          march_start;
   logic                          march_bist;
@@ -76,12 +79,19 @@ module fle_slice
     reset <= reset_early;
   end
 
+  // Hold the gate open while any stage is busy
+  // The root gate sees the clock a whole tree ahead of the registers, so its enable is one
+  // register of the last cycle's busy terms plus the free-clock flags that start new work. A
+  // busy term is only ever set from another busy term, so the gate stays open one cycle longer
+  // than the work and never closes under it.
+  always_ff @(posedge core_clk) begin
+    busy_q <= reset_early || reset || (|lane_busy) || agent_busy || march_active || march_done;
+  end
+
   // Gate the slice clock at its root
-  // Only registers feed the enable, and each state that still has to move on keeps it up, so the
-  // gate closes only when the slice is idle.
   fle_clock_gate u_root_gate (
     .clk         (core_clk),
-    .enable      (reset_early || reset || (|lane_busy) || agent_busy || march_active || march_done || test_mode),
+    .enable      (reset_early || (|lane_accepted) || agent_accepted || busy_q || test_mode),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -118,6 +128,7 @@ module fle_slice
       .counter_words (counter_words[BANKS*WORD_BITS*lane +: BANKS*WORD_BITS]),
       .pointer_words (pointer_words[BANKS*WORD_BITS*lane +: BANKS*WORD_BITS]),
       .busy          (lane_busy[lane]),
+      .accepted      (lane_accepted[lane]),
       .res_valid     (res_valid[lane]),
       .res_hit       (res_hit[lane]),
       .res_flow_id   (res_flow_id[INDEX_BITS*lane +: INDEX_BITS]),
@@ -158,7 +169,8 @@ module fle_slice
     .march_report      (march_report),
     .march_report_bist (march_report_bist),
     .march_fail        (march_fail),
-    .busy              (agent_busy)
+    .busy              (agent_busy),
+    .accepted          (agent_accepted)
   );
 
   // Clear the tables after reset and on request, test them on request

@@ -39,7 +39,8 @@ module fle_slice_agent
   input  logic                       march_report_bist,
   input  logic [15:0]                march_fail,
 
-  output logic                       busy
+  output logic                       busy,
+  output logic                       accepted
 );
 
   logic                       request_clk;
@@ -101,6 +102,7 @@ module fle_slice_agent
     return op == OP_CLEAR || op == OP_BIST;
   endfunction
 
+  assign accepted = valid_a;
   assign busy = valid_a || valid_b || valid_c || valid_d || valid_e || read_f || read_g || upd_rsp_valid;
 
   // Take a request (a)

@@ -31,6 +31,7 @@ module fle_slice_lane
   output logic [BANKS*WORD_BITS-1:0] counter_words,
   output logic [BANKS*WORD_BITS-1:0] pointer_words,
   output logic                      busy,
+  output logic                      accepted,
 
   output logic                      res_valid,
   output logic                      res_hit,
@@ -80,6 +81,7 @@ module fle_slice_lane
   logic [TAG_BITS-1:0]       tag_e6;
   logic                      valid_e6;
 
+  assign accepted = valid_e0;
   assign busy = valid_e0 || valid_e1 || valid_e2 || valid_e3 || valid_e4 || valid_e5 || valid_e6 || res_valid;
 
   // Gate the key register on acceptance
