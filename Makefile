@@ -22,7 +22,7 @@ help:
 	@echo "make test             the CI checks (scripts/ci.sh)"
 	@echo "make tb-run           every testbench run"
 	@echo "make model-tests      reference model tests"
-	@echo "make flow             both levels through detailed placement, with the slice views"
+	@echo "make flow             both levels to GDS, with the slice views"
 	@echo "make check-floorplan  placed layouts against the floorplan and scan targets"
 	@echo "make equivalence      last layout netlists against the RTL"
 	@echo "make signoff          the sign-off command on both levels, slice first"
@@ -30,8 +30,8 @@ help:
 test:
 	scripts/ci.sh
 
-# Both levels through the last stage the flow has today
-flow: fle_slice-views fle_slice-image fle_top-placed fle_top-image
+# Both levels to GDS, with the slice's views for the top
+flow: fle_slice-gds fle_slice-views fle_slice-image fle_top-gds fle_top-image fle_top-bumps
 
 flow-gate: flow
 	python3 scripts/flow_gate.py
@@ -46,5 +46,5 @@ signoff: flow
 
 # Pictures for the README, scaled from the flow's own
 doc-images: flow
-	convert build/fle_top/fle_top_placed.png -resize 900x doc/images/fle_top_placed.png
-	convert build/fle_slice/fle_slice_placed.png -resize 500x doc/images/fle_slice_placed.png
+	convert build/fle_top/fle_top_layout.png -resize 900x doc/images/fle_top_layout.png
+	convert build/fle_slice/fle_slice_layout.png -resize 500x doc/images/fle_slice_layout.png

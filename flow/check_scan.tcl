@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 proc scan_loads {net} {
     set found {}
     set nets [list $net]
-    for {set depth 0} {$depth < 12 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
         set next {}
         foreach net $nets {
             foreach bterm [$net getBTerms] {
@@ -18,7 +18,7 @@ proc scan_loads {net} {
                 set master [[$inst getMaster] getName]
                 if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
                     lappend found $inst
-                } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
                     }
@@ -50,6 +50,9 @@ foreach index $chain_ports {
         set loads [scan_loads $net]
         if {[llength $loads] != 1} {
             puts "check_scan: chain $index breaks after $length flops: [llength $loads] scan loads"
+            foreach iterm [$net getITerms] {
+                puts "check_scan:   net [$net getName] reaches [[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName]) at [[$iterm getMTerm] getName]"
+            }
             incr failures
             break
         }

@@ -9,6 +9,7 @@ if {![info exists ::env(PLATFORM_DIR)]} {
 }
 set lib_dir $platform/lib/NLDM
 source $flow_dir/$level/settings.tcl
+source $flow_dir/$level/route_settings.tcl
 
 # Apply the settings of a trial run over the level's own
 if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
@@ -27,9 +28,12 @@ proc flow_hook {name} {
     }
 }
 
-# Read technology, cells and macros
-proc read_views {corner} {
+# Read technology, cells and macros, for one corner or for several
+proc read_views {corners} {
     set platform $::platform
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach vt {L R SL} {
         read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -37,16 +41,22 @@ proc read_views {corner} {
     foreach lef $::design(macro_lefs) {
         read_lef $lef
     }
-    set tag [dict get {slow SS fast FF typical TT} $corner]
-    foreach vt {LVT RVT SLVT} {
-        read_liberty $::lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-        read_liberty $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-        read_liberty $::lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-        read_liberty $::lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-        read_liberty $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-    }
-    foreach lib $::design(macro_libs_$corner) {
-        read_liberty $lib
+    foreach corner $corners {
+        set option {}
+        if {[llength $corners] > 1} {
+            set option [list -corner $corner]
+        }
+        set tag [dict get {slow SS fast FF typical TT} $corner]
+        foreach vt {LVT RVT SLVT} {
+            read_liberty {*}$option $::lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+            read_liberty {*}$option $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+            read_liberty {*}$option $::lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+            read_liberty {*}$option $::lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+            read_liberty {*}$option $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+        }
+        foreach lib $::design(macro_libs_$corner) {
+            read_liberty {*}$option $lib
+        }
     }
 }
 
@@ -61,11 +71,18 @@ proc read_constraints {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDFL* ICG*}
 }
 
-# Open the database of an earlier stage
-proc open_stage {name} {
-    read_views slow
+# Open the database of an earlier stage, at the slow corner unless told
+proc open_stage {name {corners slow}} {
+    read_views $corners
     read_db $::build_dir/$name.odb
     read_constraints
+}
+
+# Time the built clock tree, and the port budgets from its mean arrival
+proc read_clocked_constraints {} {
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
 }
 
 # Save a stage as database and DEF

@@ -19,6 +19,11 @@ fle_top_RTL = $(FLE_TOP_RTL)
 fle_top_MACRO_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram7_2048x39.lib build/fle_slice/views/fle_slice_ss.lib
 fle_top_MACRO_LEFS = $(ASAP7_DIR)/lef/fakeram7_2048x39.lef build/fle_slice/views/fle_slice.lef
 
+ASAP7_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ASAP7_GDS = $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
+fle_top_BLOCK_GDS = build/fle_slice/final.gds
+
 FLOW_COMMON = flow/common.tcl flow/flow.mk tools/tools.mk tools/layout_hooks.tcl
 
 .PHONY: FORCE
@@ -36,6 +41,7 @@ endef
 define level_rules
 $(1)_SDC = $$(wildcard constraints/$(1).*.sdc) constraints/fle_derate.sdc
 $(1)_SETTINGS = flow/$(1)/settings.tcl
+$(1)_ROUTE_SETTINGS = flow/$(1)/route_settings.tcl
 
 build/$(1)/stamps/synth: FORCE
 	$$(call write_stamp,$$($(1)_RTL) $$($(1)_SDC) $$($(1)_MACRO_LIBS) tools/synth.tcl tools/tools.mk)
@@ -74,8 +80,46 @@ build/$(1)/5_placed.odb: build/$(1)/stamps/detail_place
 	@echo "repair and detailed placement: $(1)"
 	$$(call layout_command,$(1),flow/detail_place.tcl,build/$(1)/5_placed.log)
 
-build/$(1)/stamps/views: FORCE build/$(1)/5_placed.odb
-	$$(call write_stamp,build/$(1)/5_placed.odb $$($(1)_SDC) flow/views.tcl $$(FLOW_COMMON))
+build/$(1)/stamps/cts: FORCE build/$(1)/5_placed.odb
+	$$(call write_stamp,build/$(1)/5_placed.odb $$($(1)_SDC) $$($(1)_SETTINGS) $$($(1)_ROUTE_SETTINGS) flow/cts.tcl $$(FLOW_COMMON))
+
+build/$(1)/6_cts.odb: build/$(1)/stamps/cts
+	@echo "clock tree: $(1)"
+	$$(call layout_command,$(1),flow/cts.tcl,build/$(1)/6_cts.log)
+
+build/$(1)/stamps/global_route: FORCE build/$(1)/6_cts.odb
+	$$(call write_stamp,build/$(1)/6_cts.odb $$($(1)_SDC) $$($(1)_SETTINGS) $$($(1)_ROUTE_SETTINGS) flow/global_route.tcl $$(FLOW_COMMON))
+
+build/$(1)/7_global_route.odb: build/$(1)/stamps/global_route
+	@echo "global route: $(1)"
+	$$(call layout_command,$(1),flow/global_route.tcl,build/$(1)/7_global_route.log)
+
+build/$(1)/stamps/detail_route: FORCE build/$(1)/7_global_route.odb
+	$$(call write_stamp,build/$(1)/7_global_route.odb $$($(1)_SDC) $$($(1)_SETTINGS) $$($(1)_ROUTE_SETTINGS) flow/detail_route.tcl $$(FLOW_COMMON))
+
+build/$(1)/8_route.odb: build/$(1)/stamps/detail_route
+	@echo "detailed route: $(1)"
+	$$(call layout_command,$(1),flow/detail_route.tcl,build/$(1)/8_route.log)
+
+build/$(1)/stamps/final: FORCE build/$(1)/8_route.odb
+	$$(call write_stamp,build/$(1)/8_route.odb $$($(1)_SDC) $$($(1)_SETTINGS) $$($(1)_ROUTE_SETTINGS) flow/final.tcl $$(FLOW_COMMON))
+
+build/$(1)/final.def: build/$(1)/stamps/final
+	@echo "routed repair and final outputs: $(1)"
+	$$(call layout_command,$(1),flow/final.tcl,build/$(1)/9_final.log)
+
+build/$(1)/stamps/gds: FORCE build/$(1)/final.def
+	$$(call write_stamp,build/$(1)/final.def flow/gds_merge.py $$($(1)_MACRO_LEFS) $$($(1)_BLOCK_GDS))
+
+build/$(1)/final.gds: build/$(1)/stamps/gds
+	@echo "GDS merge: $(1)"
+	MERGE_DEF=build/$(1)/final.def MERGE_GDS=$$@ MERGE_LYT=$(ASAP7_DIR)/KLayout/asap7.lyt \
+		MERGE_LEFS="$(ASAP7_LEFS) $$($(1)_MACRO_LEFS)" MERGE_CELL_GDS="$(ASAP7_GDS) $$($(1)_BLOCK_GDS)" \
+		MERGE_ALLOW_EMPTY="fakeram" $(PYTHON_EXE) flow/gds_merge.py > build/$(1)/gds_merge.log 2>&1 \
+		|| { tail -5 build/$(1)/gds_merge.log; exit 1; }
+
+build/$(1)/stamps/views: FORCE build/$(1)/final.def
+	$$(call write_stamp,build/$(1)/final.def build/$(1)/final.spef $$($(1)_SDC) flow/views.tcl $$(FLOW_COMMON))
 
 build/$(1)/views/$(1)_ss.lib: build/$(1)/stamps/views
 	@echo "views: $(1)"
@@ -83,18 +127,31 @@ build/$(1)/views/$(1)_ss.lib: build/$(1)/stamps/views
 	FLOW_CORNER=fast $$(call layout_command,$(1),flow/views.tcl,build/$(1)/views_fast.log)
 	FLOW_CORNER=typical $$(call layout_command,$(1),flow/views.tcl,build/$(1)/views_typical.log)
 
-build/$(1)/$(1)_placed.png: build/$(1)/5_placed.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=build/$(1)/5_placed.def IMAGE_PNG=$$@ \
+build/$(1)/$(1)_layout.png: build/$(1)/final.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=build/$(1)/final.def IMAGE_PNG=$$@ \
 		IMAGE_LEFS="$$($(1)_MACRO_LEFS)" openroad -no_init -exit flow/image.tcl > build/$(1)/image.log 2>&1
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-placed $(1)-views $(1)-image
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-placed $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-image
 $(1)-synth: build/synth/$(1)/$(1).v
 $(1)-floorplan: build/$(1)/2_floorplan.odb
 $(1)-pdn: build/$(1)/3_pdn.odb
 $(1)-place: build/$(1)/4_place.odb
 $(1)-placed: build/$(1)/5_placed.odb
+$(1)-cts: build/$(1)/6_cts.odb
+$(1)-global-route: build/$(1)/7_global_route.odb
+$(1)-route: build/$(1)/8_route.odb
+$(1)-final: build/$(1)/final.def
+$(1)-gds: build/$(1)/final.gds
 $(1)-views: build/$(1)/views/$(1)_ss.lib
-$(1)-image: build/$(1)/$(1)_placed.png
+$(1)-image: build/$(1)/$(1)_layout.png
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+
+# Bump feed points of the top for the sign-off's power grid analysis
+build/fle_top/bumps.toml: build/fle_top/final.def flow/fle_top/write_bumps.tcl flow/fle_top/bump_grid.tcl flow/fle_top/settings.tcl
+	BUMPS_LAYOUT=build/fle_top/final.def BUMPS_OUT=$@ openroad -no_init -exit flow/fle_top/write_bumps.tcl \
+		> build/fle_top/bumps.log 2>&1 || { tail -5 build/fle_top/bumps.log; exit 1; }
+
+.PHONY: fle_top-bumps
+fle_top-bumps: build/fle_top/bumps.toml

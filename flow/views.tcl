@@ -1,4 +1,4 @@
-# Block views from the placed layout
+# Block views from the final layout
 
 # One corner a session: with several loaded, every view takes the slow
 # clock-to-output and hides hold at the top.
@@ -9,10 +9,12 @@ set view_dir $build_dir/views
 file mkdir $view_dir
 
 read_views $corner
-read_db $build_dir/5_placed.odb
+read_db $build_dir/9_final.odb
+
+# Leave the port drivers out, since the timing model would count them into every arc
 set ::port_drivers 0
-read_constraints
-estimate_parasitics -placement
+read_clocked_constraints
+read_spef $build_dir/final.spef
 
 set tag [dict get {slow ss fast ff typical tt} $corner]
 write_timing_model -library_name ${level}_$tag -cell_name $level $view_dir/${level}_$tag.lib

@@ -1,14 +1,14 @@
 #!/usr/bin/env bash
-# Floorplan and scan targets of the placed top
+# Floorplan and scan targets of the final top
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
 export QT_QPA_PLATFORM=offscreen
 status=0
 
-# Check the placed top; every item must pass
-echo "check_floorplan: placed fle_top"
-if ! FLOORPLAN_DEF=build/fle_top/5_placed.def openroad -no_init -exit scripts/check_floorplan.tcl \
+# Check the final top; every item must pass
+echo "check_floorplan: final fle_top"
+if ! FLOORPLAN_DEF=build/fle_top/final.def openroad -no_init -exit scripts/check_floorplan.tcl \
     > build/fle_top/check_floorplan.log 2>&1; then
   grep "^FAIL" build/fle_top/check_floorplan.log
   status=1

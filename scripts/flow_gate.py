@@ -31,7 +31,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("--stage", default="5_placed")
+    parser.add_argument("--stage", default="9_final")
     args = parser.parse_args()
 
     pending = read_pending(args.pending)
@@ -53,6 +53,11 @@ def main():
                 findings.append((f"flow_{level}_{name.replace('_ps', '')}", f"{name} {figures[name]}"))
         if int(figures.get("check_setup_lines", "-1")) != 0:
             findings.append((f"flow_{level}_check_setup", f"check_setup lines {figures.get('check_setup_lines')}"))
+        for name in ("router_violations", "antenna_violations", "wiring_faults"):
+            if name not in figures:
+                misses.append(f"{level}: {name} missing from {gate}")
+            elif int(figures[name]) != 0:
+                findings.append((f"flow_{level}_{name}", f"{name} {figures[name]}"))
         for net in ("VDD", "VSS"):
             if figures.get(f"grid_{net}") != "ok":
                 findings.append((f"flow_{level}_grid", f"supply {net} {figures.get(f'grid_{net}', 'not checked')}"))

@@ -42,7 +42,7 @@ set x_grid $::floorplan(macro_x_grid)
 set y_grid $::floorplan(macro_y_grid)
 set pair_width [expr {2 * $macro_width + $::floorplan(channel)}]
 set margin $::floorplan(margin)
-set core_width [snap_up [expr {2 * $::floorplan(edge_gap) + 4 * $pair_width + 3 * $::floorplan(pair_gap)}] $::floorplan(site_width)]
+set core_width [snap_up [expr {2 * $::floorplan(edge_gap) + 4 * $pair_width + 2 * $::floorplan(pair_gap) + $::floorplan(center_gap)}] $::floorplan(site_width)]
 
 # Derive the height from the utilization of the core less the macros and their halos
 set blocked [expr {$macro_count * ($macro_width + 2 * $halo) * ($macro_height + 2 * $halo)}]
@@ -74,6 +74,9 @@ dict for {pipe banks} $macros {
         set row [expr {$bank / 2}]
         set column [expr {2 * $pipe + $bank % 2}]
         set x0 [expr {$margin + $::floorplan(edge_gap) + $column * ($pair_width + $::floorplan(pair_gap))}]
+        if {$column >= 2} {
+            set x0 [expr {$x0 + $::floorplan(center_gap) - $::floorplan(pair_gap)}]
+        }
         set counter_x [snap_up $x0 $x_grid]
         set pointer_x [snap_down [expr {$x0 + $macro_width + $::floorplan(channel)}] $x_grid]
         place_macro -macro_name [dict get $kinds counter] -location [list $counter_x $row_y($row)] -orientation MY -exact

@@ -26,12 +26,17 @@ set ::floorplan(macro_y_grid) 0.192
 # facing one channel. Pairs sit two to a row, two rows to a pipeline half.
 set ::floorplan(channel) 8.0
 set ::floorplan(pair_gap) 3.0
+
+# The gap between the pipeline halves carries the table agent's write data and
+# the results between the north strip and the banks. At 3 um its north end
+# needed 126% of the tracks at global route (runs/slice-05.rst).
+set ::floorplan(center_gap) 9.0
 set ::floorplan(edge_gap) 1.5
 
 # Share of the height left beside the macro rows: hash logic south, min-select
 # between the rows, results and table agent north
-set ::floorplan(south_share) 0.55
-set ::floorplan(middle_share) 0.15
+set ::floorplan(south_share) 0.50
+set ::floorplan(middle_share) 0.12
 
 # Taps
 set ::floorplan(tap_cell) TAPCELL_ASAP7_75t_L
@@ -54,6 +59,6 @@ set ::place(threads) 8
 set ::scan(chains) 8
 set ::scan(cell_map) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
-# Routing
+# Routing layers
 set ::route(signal_layers) M2-M6
 set ::route(clock_layers) M4-M6

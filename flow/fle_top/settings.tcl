@@ -92,7 +92,7 @@ set ::scan(cell_map) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set ::scan(stitch) flow/fle_top/scan_stitch.tcl
 set ::scan(no_end) {*meta_q*}
 
-# Routing
+# Routing layers
 set ::route(signal_layers) M2-M7
 set ::route(clock_layers) M4-M7
 set ::route(power_only_layers) {M8 M9}

@@ -1,0 +1,33 @@
+# Global routing stage
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 6_cts {slow fast}
+read_clocked_constraints
+set_routing_layers -signal $::route(signal_layers) -clock $::route(clock_layers)
+
+# Keep a share of each layer's tracks free for the detailed route
+foreach {layer share} $::route(adjustments) {
+    set_global_routing_layer_adjustment $layer $share
+}
+
+# Route on the gcell grid and keep the congestion report
+global_route -congestion_report_file $build_dir/reports/7_congestion.rpt -verbose
+
+# Repair on the routed wires, then route what the repair moved
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::cts(hold_margin)
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_final.rpt
+
+# Fill the rows now, since fill placed after the detailed route can break spacing to wires
+filler_placement $::route(fill_cells)
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_clock_skew -digits 1
+report_stage 7_global_route
+report_gate 7_global_route
+save_stage 7_global_route
