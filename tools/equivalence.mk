@@ -1,6 +1,6 @@
 # Equivalence with eqcheck
 
-EQ_STAGE ?= 5_placed
+EQ_STAGE ?= 9_final
 EQ_THREADS ?= 4
 EQ_BUDGET_S ?= 300
 
