@@ -13,6 +13,8 @@ include flow/flow.mk
 include tb/bench.mk
 include tests/model/model.mk
 include tools/equivalence.mk
+include scripts/scan/scan.mk
+include scripts/four_state/four_state.mk
 
 SIGNOFF_JOBS ?= 4
 
@@ -25,6 +27,8 @@ help:
 	@echo "make flow             both levels to GDS, with the slice views"
 	@echo "make check-floorplan  placed layouts against the floorplan and scan targets"
 	@echo "make equivalence      last layout netlists against the RTL"
+	@echo "make scan-shift       shift through every scan chain of both final netlists"
+	@echo "make four-state       no control output unknown after reset, both final netlists"
 	@echo "make signoff          the sign-off command on both levels, slice first"
 
 test:
