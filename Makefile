@@ -15,6 +15,7 @@ include tests/model/model.mk
 include tools/equivalence.mk
 include scripts/scan/scan.mk
 include scripts/four_state/four_state.mk
+include scripts/flat_timing/flat_timing.mk
 
 SIGNOFF_JOBS ?= 4
 
@@ -29,6 +30,8 @@ help:
 	@echo "make equivalence      last layout netlists against the RTL"
 	@echo "make scan-shift       shift through every scan chain of both final netlists"
 	@echo "make four-state       no control output unknown after reset, both final netlists"
+	@echo "make flat-timing      both levels timed flat, both modes at SS and FF"
+	@echo "make ir-maps          pictures of the sign-off's static drop, both levels"
 	@echo "make signoff          the sign-off command on both levels, slice first"
 
 test:
