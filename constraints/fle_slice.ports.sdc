@@ -14,12 +14,13 @@ set outside [at_mean_arrival core_clk]
 # Budgets in ps from the mean clock arrival. Every path between top and slice
 # is registered on both sides or ends at a top port. Key lanes: the top's 300 ps
 # plus 30 ps for its port buffer and about 9 um of wire across its south strip.
-# Results: the top's 330 ps plus 50 ps for about 70 um across its north strip
-# with one repeater. Update, seed and reset: the top's register and its wire
-# from the update engine to the farthest slice get 450 ps, leaving the slice
-# 268.7 ps (740.7 - 22 - 450) to its first or from its last register.
+# Results: the top's 330 ps plus 120 ps for about 180 um across its north strip,
+# which the upright locators make that tall, with two or three repeaters.
+# Update, seed and reset: the top's register and its wire from the update
+# engine to the farthest slice get 450 ps, leaving the slice 268.7 ps
+# (740.7 - 22 - 450) to its first or from its last register.
 set key_budget 330
-set result_budget 380
+set result_budget 450
 set agent_budget 450
 set scan_budget 300
 

@@ -762,9 +762,9 @@ top's budgets plus the top's own wire and buffers on the way. They are set in
      - the top's 300 ps plus 30 ps for its port buffer and about 9 um of wire
        across the south strip
    * - ``res_*`` out
-     - 380 ps
-     - the top's 330 ps plus 50 ps for about 70 um across the north strip with
-       one repeater
+     - 450 ps
+     - the top's 330 ps plus 120 ps for about 180 um across the north strip
+       with two or three repeaters
    * - ``upd_*``, ``seed_value``, ``core_srst_n`` in, ``upd_*`` out
      - 450 ps
      - the top's register and its wire from the engine to the farthest slice,
@@ -780,10 +780,13 @@ top's budgets plus the top's own wire and buffers on the way. They are set in
      - both change only between shift and capture, many cycles ahead, and
        sign-off holds them by case analysis in both modes
 
-The 50 ps allowance on the results was set for turned locators and a 65 um
-north strip. With upright locators the results cross about 176 um to the
-north edge, so the top's placed timing of ``res_*`` decides whether 380 ps
-holds. If it does not, the spare pipeline cycle takes a register in the north
+The first allowance on the results, 50 ps (380 ps at the slice), was set for
+turned locators and a 65 um north strip. With upright locators the results
+cross about 180 um to the north edge. On the first top clock tree, 176 of 229
+failing endpoints were result ports, up to 85 ps short (run top-10), so the
+slice now delivers its results 70 ps earlier. The slice's result registers
+sit in its north strip next to the pins, where 268.7 ps is enough. Should the
+top still miss, the spare pipeline cycle can take a register in the north
 strip.
 
 The slice's timing views are written without the port drivers, because the

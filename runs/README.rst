@@ -12,12 +12,17 @@ note of the same name for each run whose cause and fix need a few words.
    * - ``stage``
      - the last stage that the run completed
    * - ``wns_ps``, ``tns_ps``
-     - setup slack at the slow corner with ideal clocks, 5% derates and the
-       clock uncertainty, from the stage's own report
+     - setup slack at the slow corner with 5% derates and the clock
+       uncertainty, from the last stage's own report: ideal clocks up to
+       placement, the built tree after it, the router's extraction once
+       routed
    * - ``hold_ps``
-     - worst hold slack under the same conditions
+     - worst hold slack under the same conditions, at both corners once the
+       tree is built
    * - ``overflow``
-     - final overflow of global placement
+     - up to placement, the final overflow of global placement (a share);
+       from global routing on, the tracks over the adjusted capacity that
+       the global router reports (GRT-9010)
    * - ``drc``
      - router violations, empty until the layout is routed
    * - ``area_um2``

@@ -12,3 +12,7 @@ top-06,2026-12-22,fle_top,placed,26.5,0.0,24.7,0.0988,,196997
 top-07,2026-12-22,fle_top,placed,-369.0,-328493.1,21.8,0.0998,,197506
 top-08,2026-12-22,fle_top,placed,-453.6,-156063.5,26.2,0.0997,,197128
 top-09,2026-12-22,fle_top,placed,31.6,0.0,24.8,0.0987,,196916
+slice-05,2026-12-23,fle_slice,global route,10.0,0.0,0.9,2444,,31870
+slice-06,2026-12-23,fle_slice,routed,5.9,0.0,10.6,6486,0,
+slice-07,2026-12-23,fle_slice,routed,6.0,0.0,10.0,7428,0,32016
+top-10,2026-12-23,fle_top,global route,-85.3,-5885.6,9.6,360951,,

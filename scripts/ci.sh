@@ -33,7 +33,7 @@ run signoff-slice signoff run signoff/fle_slice.toml --only lock,design,bench -j
 step "reference model tests"
 run model make --no-print-directory model-tests
 
-# Layout at full size, as far as the flow goes
+# Layout at full size to GDS
 step "layout flow of both levels"
 run flow make --no-print-directory flow
 
@@ -46,6 +46,13 @@ run floorplan make --no-print-directory check-floorplan
 # Equivalence of the last netlist with the RTL
 step "equivalence"
 run equivalence make --no-print-directory equivalence
+
+# Scan chains and reset of the final netlists
+step "scan shift through every chain"
+run scan-shift make --no-print-directory scan-shift
+
+step "four-state reset"
+run four-state make --no-print-directory four-state
 
 # Constraints and taps on the placed layouts
 step "early sign-off of fle_slice"

@@ -47,6 +47,10 @@ set ::floorplan(rotated_above) 2.700
 set ::floorplan(upright_below) 4.320
 set ::floorplan(upright_above) 4.320
 
+# Height of the region above each slice that holds the top's registers of that
+# slice's request, response and seeds
+set ::floorplan(interface_height) 24.0
+
 # Taps
 set ::floorplan(tap_cell) TAPCELL_ASAP7_75t_L
 set ::floorplan(tap_distance) 25
