@@ -14,6 +14,15 @@ sdc = ["constraints/fle_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/fle_slice.shift.sdc"]
 
+# Peak power of the sustained workload in the top's bench. The SRAM views are
+# typical only, and each macro counts at the specification's peak figure on top
+# of its view.
+[power]
+workload = "test=workload"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
+macro_mw.fakeram_256x128 = 4.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
@@ -40,7 +49,7 @@ load_ff = 4
 
 [[timing.port]]
 name = "res_*"
-output_ns = [0.0, 0.380]
+output_ns = [0.0, 0.450]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
