@@ -463,6 +463,12 @@ module fle_tb;
   int cfg_low_edges = 0;
   bit saw_cfg_backpressure = 1'b0;
 
+  // Set from a core reset's assertion until cfg_in_tready is seen high after its
+  // release. The hold reaches the decoder a few cfg_clk edges after the port falls,
+  // and a packet framed before then is lost with the flushed FIFO.
+  bit core_reset_pending = 1'b0;
+  int packets_cut = 0;
+
   logic [63:0] frame_beats [$];
   logic frame_lasts [$];
   int frame_need = 0;
@@ -500,6 +506,7 @@ module fle_tb;
     int slice = int'(beats[0][9:8]);
     bit well_formed;
     bit changes;
+    bit lost = core_reset_pending;
     fle_model next;
     response_t entry;
     int writes;
@@ -510,11 +517,18 @@ module fle_tb;
     next = ahead();
     if (changes) next = new next;
     entry.beat = next.packet(beats, lasts, writes);
+
+    // Keep the reference state of a command that the core reset flushes
+    if (lost) begin
+      next = ahead();
+      writes = 0;
+      well_formed = 1'b0;
+    end
     entry.opcode = opcode;
     entry.slice = slice;
     entry.writes = writes;
     entry.last_beat_ns = cfg_edge_ns();
-    entry.optional = 1'b0;
+    entry.optional = lost;
     entry.dropped = 1'b0;
     entry.drop_ns = 0.0;
     entry.maintenance = well_formed && (opcode == OP_CLEAR || opcode == OP_BIST);
@@ -631,6 +645,19 @@ module fle_tb;
     cfg_low_edges = 0;
     if (!cfg_checks_on) return;
 
+    // Drop a packet cut by the hold of a core reset, through its tlast
+    if (core_reset_pending) begin
+      if (cfg_in_tready === 1'b0 && frame_beats.size() > 0) begin
+        note($sformatf("core reset reached the decoder after beat %0d of a packet, dropping the rest",
+                       frame_beats.size()));
+        clear_frame();
+        frame_dropping = 1'b1;
+        packets_cut++;
+      end else if (cfg_in_tready === 1'b1 && core_rst_n === 1'b1) begin
+        core_reset_pending = 1'b0;
+      end
+    end
+
     // Command beats
     if (cfg_in_tready !== 1'b0 && cfg_in_tready !== 1'b1)
       fail($sformatf("cfg_in_tready is %b", cfg_in_tready));
@@ -669,6 +696,7 @@ module fle_tb;
   function automatic void core_reset_asserted();
     fle_model model = fresh_model();
     reset_in_run = 1'b1;
+    core_reset_pending = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_in_init[lane] = 1'b1;
       for (int i = 0; i < inflight[lane].size(); i++) inflight[lane][i].optional = 1'b1;
@@ -1227,6 +1255,23 @@ module fle_tb;
     lane_duty = 80;
     insert_some(1);
     repeat (100) @(negedge core_clk);
+
+    // Start the reset one cfg_clk later each time, so that its hold meets the
+    // packet at every beat and also just after it
+    note("core reset while an insert's beats arrive, swept over the packet");
+    packets_cut = 0;
+    for (int delay = 0; delay < 7; delay++) begin
+      fork
+        send_insert(delay % SLICES, free_index(delay % SLICES), random_key());
+        begin
+          repeat (delay) @(negedge cfg_clk);
+          core_reset_pulse();
+        end
+      join
+      wait_ready();
+    end
+    if (packets_cut == 0) fail("no core reset of the sweep reached the decoder inside a packet");
+    insert_some(1);
     idle_lanes();
   endtask
 
@@ -1677,6 +1722,166 @@ module fle_tb;
     expect_status("stored duplicate", ST_DUPLICATE);
   endtask
 
+  // Inserts whose movers land in a pointer word that the insert already edits.
+  // A case is tried on a copy of the model first, then sent.
+  typedef struct {
+    bit           insert;
+    int           bank;
+    logic [12:0]  bucket;
+    logic [3:0]   value;
+    logic [319:0] key;
+    logic [10:0]  index;
+  } step_t;
+
+  step_t steps [$];
+
+  function automatic void add_preset(int slice, logic [319:0] key, int bank, logic [3:0] value);
+    step_t step;
+    logic [63:0] indices = fle_indices(key, ahead().seeds(slice));
+    step.insert = 1'b0;
+    step.bank = bank;
+    step.bucket = indices[13*bank +: 13];
+    step.value = value;
+    steps.push_back(step);
+  endfunction
+
+  function automatic void add_insert(logic [319:0] key, logic [10:0] index);
+    step_t step;
+    step.insert = 1'b1;
+    step.key = key;
+    step.index = index;
+    steps.push_back(step);
+  endfunction
+
+  // Return the movers of the last insert, or -1 if any insert is refused
+  function automatic int rehearse(int slice, output fle_model scratch);
+    int moved = 0;
+    int bank;
+    int writes;
+    scratch = ahead();
+    scratch = new scratch;
+    foreach (steps[i]) begin
+      if (steps[i].insert) begin
+        if (scratch.insert(slice, steps[i].index, steps[i].key, moved, bank, writes) != ST_OK) return -1;
+      end else begin
+        logic [127:0] word = scratch.counter_word(slice, steps[i].bank, steps[i].bucket[12:5]);
+        word[4*steps[i].bucket[4:0] +: 4] = steps[i].value;
+        scratch.preset(slice, steps[i].bank, steps[i].bucket[12:5], word);
+      end
+    end
+    return moved;
+  endfunction
+
+  function automatic logic [1:0] stored_bank(fle_model model, int slice, logic [10:0] index);
+    logic [77:0] entry = model.locator(slice, index);
+    return entry[2:1];
+  endfunction
+
+  task automatic play_steps(int slice);
+    foreach (steps[i]) begin
+      if (steps[i].insert) insert_and_wait(slice, steps[i].index, steps[i].key);
+      else preset_counter(slice, steps[i].bank, steps[i].bucket, steps[i].value);
+    end
+    wait_responses();
+  endtask
+
+  function automatic logic [10:0] other_index(logic [10:0] taken [$]);
+    logic [10:0] index;
+    bit clash;
+    do begin
+      index = 11'(rand_below(2048));
+      clash = 1'b0;
+      foreach (taken[i]) if (taken[i] == index) clash = 1'b1;
+    end while (clash);
+    return index;
+  endfunction
+
+  // Two residents share their bank-0 and bank-2 buckets, and counters of 8 keep
+  // them on bank 0. A new flow in that bank-0 bucket sends both to one bank-2 word.
+  task automatic two_movers_one_word(int slice);
+    logic [319:0] first;
+    logic [319:0] second;
+    logic [319:0] key;
+    logic [63:0] first_indices;
+    logic [63:0] key_indices;
+    logic [10:0] indices [$];
+    fle_model scratch;
+    int tries = 0;
+    bit found = 1'b0;
+
+    note($sformatf("two movers bound for one pointer word, slice %0d", slice));
+    send_simple(OP_CLEAR, slice);
+    wait_responses();
+    while (!found && tries < 20) begin
+      steps.delete();
+      indices.delete();
+      first = random_key();
+      second = first ^ poly_multiple(5'b00101, rand_below(200));
+      for (int i = 0; i < 3; i++) indices.push_back(other_index(indices));
+      add_preset(slice, first, 1, 4'd8);
+      add_preset(slice, first, 3, 4'd8);
+      add_preset(slice, second, 1, 4'd8);
+      add_preset(slice, second, 3, 4'd8);
+      add_insert(first, indices[0]);
+      add_insert(second, indices[1]);
+      key = first ^ poly_multiple(5'b00001, rand_below(200));
+      add_insert(key, indices[2]);
+
+      // Keep the bank-2 word apart from the new flow's own
+      first_indices = fle_indices(first, ahead().seeds(slice));
+      key_indices = fle_indices(key, ahead().seeds(slice));
+      found = rehearse(slice, scratch) == 2 && stored_bank(scratch, slice, indices[0]) == 2'd2
+              && stored_bank(scratch, slice, indices[1]) == 2'd2
+              && first_indices[31:24] != key_indices[31:24];
+      tries++;
+    end
+    if (!found) begin
+      fail("no key set moves two residents into one word in the model");
+      return;
+    end
+
+    play_steps(slice);
+    if (last_framed[39:32] != 8'd2) fail("the shared-word insert does not move two residents in the model");
+    foreach (indices[i]) send_simple(OP_QUERY, slice, indices[i]);
+    wait_responses();
+  endtask
+
+  // A resident shares the new flow's bank-0 and bank-1 buckets, with its bank-0
+  // counter preset to 5, so it moves into the bank-1 word of the new flow.
+  task automatic mover_into_new_word(int slice);
+    logic [319:0] resident;
+    logic [10:0] indices [$];
+    fle_model scratch;
+    int tries = 0;
+    bit found = 1'b0;
+
+    note($sformatf("a mover bound for the new flow's own word, slice %0d", slice));
+    send_simple(OP_CLEAR, slice);
+    wait_responses();
+    while (!found && tries < 20) begin
+      steps.delete();
+      indices.delete();
+      resident = random_key();
+      for (int i = 0; i < 2; i++) indices.push_back(other_index(indices));
+      add_preset(slice, resident, 2, 4'd8);
+      add_preset(slice, resident, 3, 4'd8);
+      add_insert(resident, indices[0]);
+      add_preset(slice, resident, 0, 4'd5);
+      add_insert(resident ^ poly_multiple(5'b00011, rand_below(200)), indices[1]);
+      found = rehearse(slice, scratch) == 1 && stored_bank(scratch, slice, indices[0]) == 2'd1;
+      tries++;
+    end
+    if (!found) begin
+      fail("no key pair moves a resident into the new flow's word in the model");
+      return;
+    end
+
+    play_steps(slice);
+    if (last_framed[39:32] != 8'd1) fail("the new-word insert does not move its resident in the model");
+    foreach (indices[i]) send_simple(OP_QUERY, slice, indices[i]);
+    wait_responses();
+  endtask
+
   // Flows in word 0 of every pointer bank, each insert steered by its counters,
   // then lookups of all of them. A commit must leave the banks it does not write alone.
   task automatic word_zero_case(int slice);
@@ -1764,6 +1969,8 @@ module fle_tb;
     send_preset(3, 2, indices[38:31], '0);
     insert_and_wait(3, free_index(3), stored);
 
+    two_movers_one_word(2);
+    mover_into_new_word(2);
     word_zero_case(0);
     repeat (200) @(negedge core_clk);
     probe_enabled = 1'b0;
