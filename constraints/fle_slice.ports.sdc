@@ -14,8 +14,8 @@ set outside [at_mean_arrival core_clk]
 # Budgets in ps from the mean clock arrival. Every path between top and slice
 # is registered on both sides or ends at a top port. Key lanes: the top's 300 ps
 # plus 30 ps for its port buffer and about 9 um of wire across its south strip.
-# Results: the top's 330 ps plus 120 ps for about 180 um across its north strip,
-# which the upright locators make that tall, with two or three repeaters.
+# Results: the top registers them in a region just above the slice, so the
+# slice delivers them early and leaves the top its short wire and setup.
 # Update, seed and reset: the top's register and its wire from the update
 # engine to the farthest slice get 450 ps, leaving the slice 268.7 ps
 # (740.7 - 22 - 450) to its first or from its last register.

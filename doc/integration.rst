@@ -91,7 +91,7 @@ Starting the block
    slice. The engine clears the locators for 2,048 cycles after the reset.
    Commands sent meanwhile wait in the command FIFO and run afterwards.
 #. Insert flows with INSERT. Each command gets one response, in order.
-#. Offer keys on the lanes. Each result comes 8 cycles after its key was
+#. Offer keys on the lanes. Each result comes 9 cycles after its key was
    accepted.
 
 Once a slice refuses an insert with GROUP_FULL or COUNTER_FULL, rebuild it:
@@ -151,10 +151,9 @@ Each level (``fle_slice`` and ``fle_top``) is built by make under
      - committed in ``constraints/`` (``fle_top.func.sdc``,
        ``fle_top.shift.sdc`` and the files they source)
 
-The LEF and Liberty views are written from the placed layout with ideal
-clocks at present, so their clock-to-output times hold no tree latency yet.
-Run the targets with ``make -f flow/flow.mk``, as described in
-``flow/README.rst``.
+The LEF and Liberty views are written from the final layout with its built
+clock tree and extracted parasitics, one corner a session. Run the targets
+with ``make -f flow/flow.mk``, as described in ``flow/README.rst``.
 
 Power
 -----

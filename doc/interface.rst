@@ -129,9 +129,10 @@ Lookup lanes
 ------------
 
 A key is accepted at an edge where ``key_valid[n]`` and ``key_ready[n]`` are
-both 1. Its result is registered at the seventh edge after the accepting edge
-and is sampled by the record-fetch stage at the eighth, so the latency is 8
-cycles, from idle and under load alike. Results of one lane come out in key
+both 1. The slice registers its result at the seventh edge after the
+accepting edge, the top registers it again at the eighth, and the
+record-fetch stage samples it at the ninth, so the latency is 9 cycles, from
+idle and under load alike. Results of one lane come out in key
 order with ``res_tag`` equal to the key's tag. A lane has no backpressure on
 its result side.
 

@@ -267,16 +267,18 @@ table SRAMs. Edge ``eN`` is the ``N``-th rising edge after the accepting edge
    * - e6
      - lowest counter chosen, hit and local flow index of that bank
    * - e7
-     - result registered at the slice's north edge and driven to the result
-       lane
+     - result registered at the slice's north edge
    * - e8
+     - result registered again by the top, in the region just above the
+       slice, and driven across the north strip to the result lane
+   * - e9
      - result sampled by the record-fetch stage
 
-The latency is 8 cycles from idle and under load alike, against the
-specification's limit of 9. The spare cycle lies after e7. It is kept for a
-repeater register on the result path across the top's north strip, should
-the result ports not meet their budget there. Using it would change the
-latency in ``doc/interface.rst`` to 9.
+The latency is 9 cycles from idle and under load alike, which is the
+specification's limit. The e8 register takes the cycle that the first plan
+kept spare. The results cross about 200 um of north strip from the slice to
+the north edge, and on the first top clock tree 176 result ports missed
+their budget by up to 85 ps without it (run top-10).
 
 The SRAM outputs are registered at e4 rather than used in the same cycle.
 The macro views are typical only, so their access time carries a 10% derate,
@@ -481,7 +483,7 @@ the netlists.
      - target
    * - ``latency_cycles``
      - every run
-     - 8
+     - 9
      - at most 9
    * - ``write_stall_excess``
      - ``+test=workload``
@@ -763,8 +765,8 @@ top's budgets plus the top's own wire and buffers on the way. They are set in
        across the south strip
    * - ``res_*`` out
      - 450 ps
-     - the top's 330 ps plus 120 ps for about 180 um across the north strip
-       with two or three repeaters
+     - the top's result register in the region just above the slice, which
+       leaves the top 268.7 ps less its wire of at most 24 um
    * - ``upd_*``, ``seed_value``, ``core_srst_n`` in, ``upd_*`` out
      - 450 ps
      - the top's register and its wire from the engine to the farthest slice,
@@ -781,13 +783,12 @@ top's budgets plus the top's own wire and buffers on the way. They are set in
        sign-off holds them by case analysis in both modes
 
 The first allowance on the results, 50 ps (380 ps at the slice), was set for
-turned locators and a 65 um north strip. With upright locators the results
-cross about 180 um to the north edge. On the first top clock tree, 176 of 229
-failing endpoints were result ports, up to 85 ps short (run top-10), so the
-slice now delivers its results 70 ps earlier. The slice's result registers
-sit in its north strip next to the pins, where 268.7 ps is enough. Should the
-top still miss, the spare pipeline cycle can take a register in the north
-strip.
+turned locators and a 65 um north strip, with the slice driving the top's
+ports directly. With upright locators the results cross about 200 um to the
+north edge, and on the first top clock tree 176 of 229 failing endpoints were
+result ports, up to 85 ps short (run top-10). The top now registers the
+results (e8) in the region just above each slice, and the slice delivers
+them by 450 ps, which its result registers next to the pins meet.
 
 The slice's timing views are written without the port drivers, because the
 timing model would otherwise count the driver into every arc. Flat timing

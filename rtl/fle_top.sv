@@ -99,7 +99,14 @@ module fle_top
   logic [463:0] agent_ptr;
   logic [15:0]  agent_fail;
 
+  logic [1:0]   slice_res_valid [4];
+  logic [1:0]   slice_res_hit [4];
   logic [21:0]  slice_flow_id [4];
+  logic [31:0]  slice_res_tag [4];
+  logic [1:0]   result_valid_q [4];
+  logic [1:0]   result_hit_q [4];
+  logic [21:0]  result_flow_id_q [4];
+  logic [31:0]  result_tag_q [4];
 
   // Reset synchronizers, core copy 0 for the top and copies 1 to 4 for the slices
   fle_reset_sync #(.COPIES(5)) u_core_reset (
@@ -281,10 +288,10 @@ module fle_top
     .key_ready      (key_ready[1:0]),
     .key_flow       (key_flow[639:0]),
     .key_tag        (key_tag[31:0]),
-    .res_valid      (res_valid[1:0]),
-    .res_hit        (res_hit[1:0]),
+    .res_valid      (slice_res_valid[0]),
+    .res_hit        (slice_res_hit[0]),
     .res_flow_id    (slice_flow_id[0]),
-    .res_tag        (res_tag[31:0]),
+    .res_tag        (slice_res_tag[0]),
     .seed_value     (seed_value[159:0]),
     .upd_valid      (upd_valid_q[0]),
     .upd_ready      (upd_ready[0]),
@@ -310,10 +317,10 @@ module fle_top
     .key_ready      (key_ready[3:2]),
     .key_flow       (key_flow[1279:640]),
     .key_tag        (key_tag[63:32]),
-    .res_valid      (res_valid[3:2]),
-    .res_hit        (res_hit[3:2]),
+    .res_valid      (slice_res_valid[1]),
+    .res_hit        (slice_res_hit[1]),
     .res_flow_id    (slice_flow_id[1]),
-    .res_tag        (res_tag[63:32]),
+    .res_tag        (slice_res_tag[1]),
     .seed_value     (seed_value[319:160]),
     .upd_valid      (upd_valid_q[1]),
     .upd_ready      (upd_ready[1]),
@@ -339,10 +346,10 @@ module fle_top
     .key_ready      (key_ready[5:4]),
     .key_flow       (key_flow[1919:1280]),
     .key_tag        (key_tag[95:64]),
-    .res_valid      (res_valid[5:4]),
-    .res_hit        (res_hit[5:4]),
+    .res_valid      (slice_res_valid[2]),
+    .res_hit        (slice_res_hit[2]),
     .res_flow_id    (slice_flow_id[2]),
-    .res_tag        (res_tag[95:64]),
+    .res_tag        (slice_res_tag[2]),
     .seed_value     (seed_value[479:320]),
     .upd_valid      (upd_valid_q[2]),
     .upd_ready      (upd_ready[2]),
@@ -368,10 +375,10 @@ module fle_top
     .key_ready      (key_ready[7:6]),
     .key_flow       (key_flow[2559:1920]),
     .key_tag        (key_tag[127:96]),
-    .res_valid      (res_valid[7:6]),
-    .res_hit        (res_hit[7:6]),
+    .res_valid      (slice_res_valid[3]),
+    .res_hit        (slice_res_hit[3]),
     .res_flow_id    (slice_flow_id[3]),
-    .res_tag        (res_tag[127:96]),
+    .res_tag        (slice_res_tag[3]),
     .seed_value     (seed_value[639:480]),
     .upd_valid      (upd_valid_q[3]),
     .upd_ready      (upd_ready[3]),
@@ -390,9 +397,34 @@ module fle_top
     .scan_out       (scan_out[31:24])
   );
 
-  // Flow IDs carry the slice number on a hit
-  for (genvar n = 0; n < 8; n++) begin : g_flow_id
-    assign res_flow_id[13*n +: 13] = {res_hit[n] ? 2'(n / 2) : 2'b00, slice_flow_id[n / 2][11*(n % 2) +: 11]};
+  // Register the results above each slice
+  // The results cross about 200 um of north strip to their ports, more than one cycle's
+  // share of wire allows, so the spare cycle of the latency limit registers them here.
+  // The fields are reset too, because a lane's fields are 0 whenever its valid bit is.
+  always_ff @(posedge core_clk) begin
+    if (!core_srst_n[0]) begin
+      for (int s = 0; s < 4; s++) begin
+        result_valid_q[s] <= '0;
+        result_hit_q[s] <= '0;
+        result_flow_id_q[s] <= '0;
+        result_tag_q[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        result_valid_q[s] <= slice_res_valid[s];
+        result_hit_q[s] <= slice_res_hit[s];
+        result_flow_id_q[s] <= slice_flow_id[s];
+        result_tag_q[s] <= slice_res_tag[s];
+      end
+    end
+  end
+
+  // Drive the result lanes, flow IDs with the slice number on a hit
+  for (genvar n = 0; n < 8; n++) begin : g_result
+    assign res_valid[n] = result_valid_q[n / 2][n % 2];
+    assign res_hit[n] = result_hit_q[n / 2][n % 2];
+    assign res_tag[16*n +: 16] = result_tag_q[n / 2][16*(n % 2) +: 16];
+    assign res_flow_id[13*n +: 13] = {res_hit[n] ? 2'(n / 2) : 2'b00, result_flow_id_q[n / 2][11*(n % 2) +: 11]};
   end
 
   // The top's own chains are stitched in layout

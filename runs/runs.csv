@@ -16,3 +16,4 @@ slice-05,2026-12-23,fle_slice,global route,10.0,0.0,0.9,2444,,31870
 slice-06,2026-12-23,fle_slice,routed,5.9,0.0,10.6,6486,0,
 slice-07,2026-12-23,fle_slice,routed,6.0,0.0,10.0,7428,0,32016
 top-10,2026-12-23,fle_top,global route,-85.3,-5885.6,9.6,360951,,
+top-11,2026-12-23,fle_top,global route,-56.9,,2.8,158833,,

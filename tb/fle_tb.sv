@@ -7,7 +7,7 @@ module fle_tb;
 
   localparam int LANES = 8;
   localparam int SLICES = 4;
-  localparam int LATENCY = 8;
+  localparam int LATENCY = 9;
   localparam int READ_EDGE = 3;
   localparam int RESULT_WAIT = 16;
   localparam int CORE_RESET_CYCLES = 16;

@@ -1,6 +1,6 @@
 # fle_top interface regions
 
-# Keep each slice's interface registers above that slice. The engine drives one
+# Keep each slice's interface registers above that slice, results included. The engine drives one
 # request bus to all four slices and reads one merged response, so only those
 # buses run the width of the north strip. Left free, the placer pulled all four
 # copies to the engine and 4,900 nets ran along the strip (runs/top-10.rst).
@@ -18,11 +18,11 @@ foreach name $slices {
     odb::dbBox_create $region $x0 $y0 $x1 $y1
     set group [odb::dbGroup_create $region slice${index}_interface]
 
-    # Request, response and seed registers of this slice
+    # Request, response, result and seed registers of this slice
     set count 0
     foreach inst [$block getInsts] {
         set inst_name [$inst getName]
-        if {[regexp "^(upd_\[a-z_\]+_q|u_engine\\.seed_q)\\\\?\\\[$index\\\\?\\\]" $inst_name]} {
+        if {[regexp "^(upd_\[a-z_\]+_q|result_\[a-z_\]+_q|u_engine\\.seed_q)\\\\?\\\[$index\\\\?\\\]" $inst_name]} {
             $group addInst $inst
             incr count
         }

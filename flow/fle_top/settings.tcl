@@ -44,11 +44,15 @@ set ::floorplan(locator_style) upright
 set ::floorplan(rotated_below) 8.100
 set ::floorplan(rotated_between) 13.500
 set ::floorplan(rotated_above) 2.700
-set ::floorplan(upright_below) 4.320
 set ::floorplan(upright_above) 4.320
 
+# A channel under the locators, as tall as the slices' interface regions. The
+# locators block M1 to M4, and with only 4.32 um under them the engine's buses
+# had 4,390 tracks where 5,251 nets had to cross (runs/top-11.rst).
+set ::floorplan(upright_below) 24.000
+
 # Height of the region above each slice that holds the top's registers of that
-# slice's request, response and seeds
+# slice's request, response, results and seeds
 set ::floorplan(interface_height) 24.0
 
 # Taps
