@@ -23,11 +23,11 @@ run() {
 }
 
 # Sign-off function checks on the RTL, one level at a time
-step "lock, design and bench of fle_top, with mutants"
-run signoff-top signoff run signoff/fle_top.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_fle_top
+step "lock, design, bench, coverage and mutants of fle_top"
+run signoff-top signoff run signoff/fle_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_fle_top
 
-step "lock, design and bench of fle_slice"
-run signoff-slice signoff run signoff/fle_slice.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_fle_slice
+step "lock, design, bench and coverage of fle_slice"
+run signoff-slice signoff run signoff/fle_slice.toml --only lock,design,bench,coverage -j "$jobs" --out build/signoff/ci_fle_slice
 
 # Reference model
 step "reference model tests"
