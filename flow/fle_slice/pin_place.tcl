@@ -48,15 +48,10 @@ foreach bterm [$block getBTerms] {
             set region [format "top:%.3f-%.3f" [expr {0.12 * $width + 1}] [expr {0.88 * $width - 1}]]
         }
         scan_in - scan_out {
-            # Chain c serves quarter c mod 4 of its half, from south to north;
-            # it starts and ends at the outer edge of that quarter.
-            set quarter [expr {($height - 2 * $keepout) / 4}]
-            set y0 [expr {$keepout + ($bit % 4) * $quarter}]
-            if {$base eq "scan_out"} {
-                set y0 [expr {$y0 + $quarter / 2}]
-            }
-            set edge [expr {$bit < 4 ? "left" : "right"}]
-            set region [format "%s:%.3f-%.3f" $edge $y0 [expr {$y0 + $quarter / 2}]]
+            # The routed slice's abstract blocks M4 to its edges, which left
+            # side pins with no access at the top (runs/top-12.rst), so the
+            # chains start and end on the south edge beside the clock.
+            set region [format "bottom:%.3f-%.3f" [expr {$middle - 4}] [expr {$middle + 4}]]
         }
         default {
             error "pin_place: no place for port $name"
