@@ -16,6 +16,7 @@ include tools/equivalence.mk
 include scripts/scan/scan.mk
 include scripts/four_state/four_state.mk
 include scripts/flat_timing/flat_timing.mk
+include scripts/power/power.mk
 
 SIGNOFF_JOBS ?= 4
 
@@ -32,6 +33,9 @@ help:
 	@echo "make four-state       no control output unknown after reset, both final netlists"
 	@echo "make flat-timing      both levels timed flat, both modes at SS and FF"
 	@echo "make ir-maps          pictures of the sign-off's static drop, both levels"
+	@echo "make power-ratio      idle against full-load standard-cell power, final netlists"
+	@echo "make vt-share         SLVT share of the final netlists"
+	@echo "make layout-figures   utilization, keep-outs, clock skew and insertion delay"
 	@echo "make signoff          the sign-off command on both levels, slice first"
 
 test:
