@@ -555,16 +555,20 @@ The outline is derived from a 62% standard-cell utilization, counted as the
 synthesized cell area over the slice core less the macros and their 1.08 um
 halos.
 
-* Width: four bank pairs of 2 x 16.72 + 8 = 41.44 um, three 3 um gaps
-  between pairs and 1.5 um at each side give a core 177.77 um wide. The
-  macros fix this, not the cell area.
+* Width: four bank pairs of 2 x 16.72 + 8 = 41.44 um, a 3 um gap between the
+  two pairs of each pipeline half, a 9 um gap between the halves and 1.5 um
+  at each side give a core 183.76 um wide. The macros fix this, not the cell
+  area.
 * Macro area: 16 x (16.72 + 2.16) x (84 + 2.16) = 26,027 um2.
 * Core area: cell area / 0.62 + 26,027 um2.
 * Core height: core area over the width, on the 0.27 um row grid. A 2.16 um
   margin is added on every side of the die.
 
-The height left beside the two macro rows (2 x 86.16 um) is shared 55% south,
-15% between the rows and 30% north.
+The gap between the pipeline halves carries the table agent's write data and
+the results between the north strip and the inner banks. At 3 um its north
+end needed 126% of its tracks at global route (run slice-05). The height left
+beside the two macro rows (2 x 86.16 um) is shared 50% south, 12% between the
+rows and 38% north.
 
 .. list-table::
    :header-rows: 1
@@ -575,13 +579,12 @@ The height left beside the two macro rows (2 x 86.16 um) is shared 55% south,
    * - first estimate, 60,000 cells at about 0.134 um2
      - about 8,060 um2
      - about 175 x 223 um
-   * - synthesis of the current RTL, 48,947 cells
-     - 7,250.2 um2
-     - 182.09 x 216.54 um
+   * - synthesis at RTL freeze, 48,525 cells
+     - 7,234.3 um2
+     - 188.082 x 209.52 um (39,407 um2)
 
-The layout flow derives the outline again from each synthesis, so it moves
-with the synthesized area until it is fixed at RTL freeze. The details of the
-current floorplan are in ``flow/README.rst``.
+The outline is fixed at RTL freeze with the figures of the last row. The
+details of the floorplan are in ``flow/README.rst``.
 
 Top
 ~~~
@@ -601,8 +604,16 @@ routed with no violation (``runs/top-01.rst``). The locators therefore stand
 upright in one row of eight, 4.32 um above the slices and 4.32 um below the
 north edge. The two locators of slice ``s`` sit over it at a quarter and
 three quarters of its width with their pin edges facing each other, and the
-engine's logic for that slice lies between them. The north strip is then
-175.5 um tall.
+engine's logic for that slice lies between them. The locators stand 24 um
+above the slices and 4.32 um below the north edge, and the north strip is
+195.2 um tall. The locators block M1 to M4 across their columns, so the
+channel under them carries the engine's buses along the strip on M2, M4 and
+M6. With 4.32 um there, 5,251 nets had to cross the two locator columns
+beside the engine on 4,390 tracks (run top-11). The channel also holds one
+region per slice, 24 um tall and as wide as the slice, for the top's
+registers of that slice's requests, responses, seeds and results (1,232 per
+slice), so that only the shared request bus and the merged response run the
+width of the strip.
 
 .. list-table::
    :header-rows: 1
@@ -615,13 +626,16 @@ engine's logic for that slice lies between them. The north strip is then
      - 186.62 um, 11.62 um
      - 739.2 x 299.2 um
      - 2.47
-   * - current slice (182.09 x 216.54 um), upright locators
-     - 193.97 um, 11.88 um
-     - 768.3 x 402.8 um
+   * - slice at RTL freeze (188.082 x 209.52 um), upright locators with the
+       24 um channel
+     - 200.016 um, 11.934 um
+     - 792.45 x 415.53 um (329,287 um2)
      - 1.91
 
-With upright locators the outline is 1.91 times as wide as it is tall, not
-about 2.5 times as the specification requires. This is listed as a miss. The
+The die is fixed at RTL freeze at 792.45 x 415.53 um, 329,287 um2: four
+slice pitches and the margins in width, and the slice, the 6.48 um south
+strip, the 195.2 um north strip and the margins in height. It is 1.91 times
+as wide as it is tall, not about 2.5 times as the specification requires. This is listed as a miss. The
 outline can only come back toward 2.5 to 1 if the locators are reached in a
 turned orientation or placed outside the north strip.
 
@@ -658,11 +672,14 @@ Power grid and IR drop
 ----------------------
 
 The supply is one VDD and VSS pair, fed from a bump array at 50 um pitch over
-the whole outline, VDD and VSS alternating in a checkerboard. The 768.3 x
-402.8 um outline holds 16 x 8 bumps.
+the whole outline, VDD and VSS alternating in a checkerboard. The 792.45 x
+415.53 um outline holds 16 x 8 bumps.
 
 The slice has rails on M1 and M2, straps on M5 and M6 at 5.4 um pitch, and
-its supply pins on M6. The table SRAMs' M4 supply pins join the M5 straps
+its supply pins on M6. The first sign-off of the slice dropped 1.08% (run
+slice-08), mostly in the rails between M5 straps, whose drop grows with the
+square of their spacing. M5 straps at 2.7 um took so many tracks that the
+slice no longer routed (run slice-09), so the pitch stays at 5.4 um. The table SRAMs' M4 supply pins join the M5 straps
 that cross them. The top has straps on M7, M8 and M9. It reaches the slices'
 M6 pins and the locators' M4 pins from above. Each bump column has an M9 pair
 under it, and the M8 and M9 straps are widened under the bumps.

@@ -17,3 +17,5 @@ slice-06,2026-12-23,fle_slice,routed,5.9,0.0,10.6,6486,0,
 slice-07,2026-12-23,fle_slice,routed,6.0,0.0,10.0,7428,0,32016
 top-10,2026-12-23,fle_top,global route,-85.3,-5885.6,9.6,360951,,
 top-11,2026-12-23,fle_top,global route,-56.9,,2.8,158833,,
+slice-08,2026-12-23,fle_slice,sign-off of slice-07,16.4,0.0,1.0,,0,32016
+slice-09,2026-12-23,fle_slice,detailed route (stopped),0.9,,0.7,21819,4959,

@@ -50,10 +50,10 @@ set ::pins(edge_keepout) 2.0
 # Power
 set ::power(grid) flow/pdn_slice.tcl
 
-# The M5 straps feed the M1 and M2 rails, whose drop grows with the square of
-# the distance between straps. At 5.4 um the slice dropped 1.08% against its
-# 0.3% share, highest in the bank channels (runs/slice-08.rst).
-set ::power(m5_pitch) 2.7
+# The M5 straps feed the M1 and M2 rails. At 2.7 um they took so many M3 to M5
+# tracks that the detailed route stalled at about 5,000 violations
+# (runs/slice-09.rst), so they stay at 5.4 um and the slice's drop is listed.
+set ::power(m5_pitch) 5.4
 
 # Placement
 set ::place(density) 0.70
