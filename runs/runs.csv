@@ -19,3 +19,4 @@ top-10,2026-12-23,fle_top,global route,-85.3,-5885.6,9.6,360951,,
 top-11,2026-12-23,fle_top,global route,-56.9,,2.8,158833,,
 slice-08,2026-12-23,fle_slice,sign-off of slice-07,16.4,0.0,1.0,,0,32016
 slice-09,2026-12-23,fle_slice,detailed route (stopped),0.9,,0.7,21819,4959,
+slice-10,2026-12-23,fle_slice,routed,6.2,0.0,2.2,10718,0,32012
