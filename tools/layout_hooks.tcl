@@ -4,3 +4,14 @@
 proc hook_after_repair {} {
     report_failing_paths -format tsv -slack_max 0 -file $::build_dir/reports/failing_paths.tsv
 }
+
+# Repair on extracted wires, routing and extracting each round again
+proc hook_routed_repair {} {
+    repair_routed_timing -hold_margin $::final(hold_margin) -setup_margin $::final(setup_margin)
+    set ::routed_repair_done 1
+}
+
+# Count opens, dead ends and rings in the routed metal
+proc hook_wiring_check {} {
+    set ::wiring_faults [check_wiring]
+}
