@@ -12,7 +12,6 @@ set_wire_rc -clock -layer $::cts(wire_layer)
 # Build the tree through the clock gates, with a bound on skew
 clock_tree_synthesis -root_buf $::cts(root_buffer) -buf_list $::cts(buffers) \
     -max_skew $::cts(max_skew) -apply_ndr root_only
-flow_hook after_clock_tree
 
 # Time the built tree, then repair setup at the slow corner and hold at both
 read_clocked_constraints

@@ -8,13 +8,21 @@ set_routing_layers -signal $::route(signal_layers) -clock $::route(clock_layers)
 set_extraction_rules_file $::platform/rcx_patterns.rules
 
 # Repair what still misses on extracted wires, routing each round again.
-# This is the scripted engineering change on the routed database.
-repair_routed_timing -hold_margin $::final(hold_margin) -setup_margin $::final(setup_margin)
+# This is the scripted engineering change on the routed database, and the
+# router's own repair command stands in the tools' hooks.
+flow_hook routed_repair
+if {![info exists ::routed_repair_done]} {
+    error "final: no routed repair ran, since the hooks define none"
+}
 global_connect
 check_placement -verbose
 detailed_route -check_only -output_drc $build_dir/reports/9_final_drc.rpt
 set antenna_violations [check_antennas -report_file $build_dir/reports/9_final_antenna.rpt]
-set wiring_faults [check_wiring]
+flow_hook wiring_check
+if {![info exists ::wiring_faults]} {
+    error "final: no wiring check ran, since the hooks define none"
+}
+set wiring_faults $::wiring_faults
 
 # Save the database and DEF before extraction, which drops the router's patches
 save_stage 9_final
