@@ -12,10 +12,9 @@ Outline and pins
 ----------------
 
 The outline is a rectangle derived from the slices' synthesized area and
-the locator row above them. With the current RTL it is 768.3 x 402.8 um, 1.91
-times as wide as it is tall, which is less than the 2.5 to 1 that the
-specification asks for (see Open items). It stays an estimate until RTL
-freeze, and the final figure is in the block's LEF.
+the locator row above them. It is fixed at RTL freeze at 792.45 x 415.53 um
+(329,287 um2), 1.91 times as wide as it is tall, which is less than the 2.5
+to 1 that the specification asks for (see Open items).
 
 .. list-table::
    :header-rows: 1

@@ -52,7 +52,7 @@ build/synth/$(1)/$(1).v: build/$(1)/stamps/synth
 	$$(call synthesis_command,$(1),$$($(1)_RTL),$$($(1)_MACRO_LIBS),$$($(1)_MACRO_LEFS))
 
 build/$(1)/stamps/floorplan: FORCE build/synth/$(1)/$(1).v
-	$$(call write_stamp,build/synth/$(1)/$(1).v $$($(1)_MACRO_LEFS) $$($(1)_SDC) $$($(1)_SETTINGS) $$(wildcard flow/$(1)/*.tcl) \
+	$$(call write_stamp,build/synth/$(1)/$(1).v $$($(1)_MACRO_LEFS) $$($(1)_SDC) $$($(1)_SETTINGS) $$(filter-out $$($(1)_ROUTE_SETTINGS),$$(wildcard flow/$(1)/*.tcl)) \
 		flow/floorplan.tcl flow/scan_swap.tcl $$(FLOW_COMMON))
 
 build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan
