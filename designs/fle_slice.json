@@ -57,7 +57,7 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_both",
-      "+test=bist",
+      "+test=bist +table_fault=2a:ffffffff:5a5a5a5a:37 +locator_fault=155:7ff0000000:0:5",
       "+test=malformed",
       "+test=collision",
       "+test=worst_insert",

@@ -13,6 +13,7 @@ module fle_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int CFG_RESET_CYCLES = 8;
   localparam int TABLE_CLEAR_CYCLES = 256;
+  localparam int AGENT_EXECUTE_EDGES = 5;
   localparam int ERROR_LIMIT = 20;
   localparam int POOL_LIMIT = 256;
   localparam real CFG_PERIOD_NS = 2.0;
@@ -22,6 +23,10 @@ module fle_tb;
   // pipeline, so keys and beats taken this soon after its assertion may be lost.
   localparam int CORE_REACH_CYCLES = 12;
   localparam int CFG_REACH_CYCLES = 6;
+
+  // The slice's own reset follows core_rst_n by six edges, and its table clear
+  // ends 259 cycles after that reset.
+  localparam int INIT_READY_CYCLES = 6 + 259;
 
   localparam logic [31:0] HASH_POLY [5] = '{32'h04C11DB7, 32'h1EDC6F41, 32'h741B8CD7,
                                            32'h814141AB, 32'hA833982B};
@@ -226,12 +231,19 @@ module fle_tb;
   logic [12:0] probe_flow [SLICES];
   realtime probe_last_beat [SLICES];
 
+  // Keys queued for a lane go first, each offered until it is taken
+  logic [319:0] directed_keys [LANES][$];
+
   function automatic void drive_lane(int lane);
     int slice = lane / 2;
     logic [319:0] key;
     bit valid = 1'b0;
 
-    if (probe_active[slice] && lane % 2 == 1) begin
+    if (directed_keys[lane].size() > 0) begin
+      valid = 1'b1;
+      key = directed_keys[lane][0];
+      if (key_ready[lane] === 1'b1) void'(directed_keys[lane].pop_front());
+    end else if (probe_active[slice] && lane % 2 == 1) begin
       valid = 1'b1;
       key = probe_key[slice];
     end else if (lane_duty > 0 && chance(lane_duty)) begin
@@ -408,6 +420,9 @@ module fle_tb;
         if (after < TABLE_CLEAR_CYCLES)
           fail($sformatf("lane %0d: key_ready rose %0d cycles after the core reset, before the tables can be clear",
                          lane, after));
+        lane_in_init[lane] = 1'b0;
+      end else if (core_edge - core_release_edge > INIT_READY_CYCLES) begin
+        fail($sformatf("lane %0d: key_ready still 0 %0d cycles after the core reset", lane, INIT_READY_CYCLES));
         lane_in_init[lane] = 1'b0;
       end
     end else if (ready === 1'b0 && maintenance_open[slice] == 0) begin
@@ -590,6 +605,12 @@ module fle_tb;
       if (!entry.optional && maintenance_longest[entry.slice] < TABLE_CLEAR_CYCLES)
         fail($sformatf("slice %0d: lanes were ready during %s (longest stretch with both lanes off %0d cycles)",
                        entry.slice, name, maintenance_longest[entry.slice]));
+
+      // A CLEAR may hold the lanes only for its SRAM cycles and the agent's pipeline
+      if (!entry.optional && !entry.dropped && entry.opcode == OP_CLEAR
+          && maintenance_longest[entry.slice] > TABLE_CLEAR_CYCLES + AGENT_EXECUTE_EDGES)
+        fail($sformatf("slice %0d: lanes held off %0d cycles by a CLEAR, expected at most %0d",
+                       entry.slice, maintenance_longest[entry.slice], TABLE_CLEAR_CYCLES + AGENT_EXECUTE_EDGES));
     end
   endfunction
 
@@ -1439,10 +1460,9 @@ module fle_tb;
 
   // Planted SRAM faults
 
-  // Arm +table_fault in counter bank 1 of a slice. PRESET writes both copies, so
-  // the BIST of the slice must flag the bank in copy 0 and copy 1.
+  // Arm +table_fault in counter banks 0 and 1 of a slice. PRESET writes both
+  // copies, so the BIST of the slice must flag both banks in copy 0 and copy 1.
   task automatic plant_table_fault(int slice);
-    int bank = 1;
     string spec;
     logic [7:0] address;
     logic [63:0] mask;
@@ -1454,10 +1474,13 @@ module fle_tb;
       fail($sformatf("cannot plant +table_fault=%s", spec));
       return;
     end
-    note($sformatf("planting a table fault: slice %0d counter bank %0d word 0x%02h bit %0d", slice, bank, address, bit_index));
-    send_preset(slice, bank, address, {64'h0, value});
+    for (int bank = 0; bank < 2; bank++) begin
+      note($sformatf("planting a table fault: slice %0d counter bank %0d word 0x%02h bit %0d",
+                     slice, bank, address, bit_index));
+      send_preset(slice, bank, address, {64'h0, value});
+      bist_fail_expect[slice] |= (18'd1 << bank) | (18'd1 << (8 + bank));
+    end
     wait_responses();
-    bist_fail_expect[slice] |= (18'd1 << bank) | (18'd1 << (8 + bank));
   endtask
 
   // Arm +locator_fault with an INSERT at its address whose entry matches in one
@@ -1503,19 +1526,20 @@ module fle_tb;
     bist_fail_expect[slice] |= 18'd1 << (16 + int'(armed_half[1]));
   endtask
 
-  // CLEAR from idle: each lane of the slice must fall once and stay off to the end
-  task automatic clear_from_idle(int slice);
+  // CLEAR or BIST from idle: each lane of the slice must fall once and stay off to the end
+  task automatic maintenance_from_idle(logic [7:0] opcode, int slice);
     int falls [2] = '{0, 0};
     logic [1:0] previous;
     bit answered = 1'b0;
+    string name = opcode == OP_BIST ? "BIST" : "CLEAR";
 
     wait_responses();
     repeat (20) @(negedge core_clk);
     previous = key_ready[2*slice +: 2];
     fork
       begin
-        send_simple(OP_CLEAR, slice);
-        wait_responses();
+        send_simple(opcode, slice);
+        wait_responses(100000);
         repeat (4) @(negedge core_clk);
         answered = 1'b1;
       end
@@ -1528,8 +1552,8 @@ module fle_tb;
     join
     for (int lane = 0; lane < 2; lane++)
       if (falls[lane] != 1)
-        fail($sformatf("lane %0d: key_ready fell %0d times during a CLEAR of slice %0d from idle",
-                       2*slice + lane, falls[lane], slice));
+        fail($sformatf("lane %0d: key_ready fell %0d times during a %s of slice %0d from idle",
+                       2*slice + lane, falls[lane], name, slice));
   endtask
 
   // BIST in mid-traffic, with planted faults in slice 2 when the run names them
@@ -1559,15 +1583,15 @@ module fle_tb;
     repeat (200) @(negedge core_clk);
 
     note("CLEAR of slice 1 from idle");
-    clear_from_idle(1);
+    maintenance_from_idle(OP_CLEAR, 1);
     repeat (100) @(negedge core_clk);
 
-    note("BIST of slice 2");
-    plant_table_fault(2);
+    // Plant the locator fault first, since its insert could read the planted table word
+    note("BIST of slice 2 from idle");
     plant_locator_fault(2);
+    plant_table_fault(2);
     lane_duty = 25;
-    send_simple(OP_BIST, 2);
-    wait_responses(100000);
+    maintenance_from_idle(OP_BIST, 2);
     lane_duty = 80;
     note($sformatf("BIST of slice 2 answered %h", last_delivered));
     repeat (200) @(negedge core_clk);
@@ -1909,6 +1933,89 @@ module fle_tb;
     lane_hit_share = 60;
   endtask
 
+  // Offer every key on both lanes of a slice and let the results drain
+  task automatic look_up_on_both_lanes(int slice, logic [319:0] keys [$]);
+    foreach (keys[i]) begin
+      directed_keys[2*slice].push_back(keys[i]);
+      directed_keys[2*slice+1].push_back(keys[i]);
+    end
+    while (directed_keys[2*slice].size() > 0 || directed_keys[2*slice+1].size() > 0) @(negedge core_clk);
+    repeat (RESULT_WAIT) @(negedge core_clk);
+  endtask
+
+  // Four flows share one bucket of a bank and fill its pointer word, slots 0 to
+  // 3. Counters of 8 in their other buckets keep all four in that bank. Every
+  // bank gets one such bucket at each of two complementary offsets, so each
+  // offset bit is matched as 0 and as 1 in every slot.
+  task automatic full_bucket_case(int slice);
+    logic [4:0] offsets [2] = '{5'b01010, 5'b10101};
+    logic [319:0] keys [$];
+    logic [10:0] indices [$];
+    logic [319:0] group [$];
+    logic [10:0] group_indices [$];
+    fle_model scratch;
+
+    note($sformatf("full buckets at offsets 0x%02h and 0x%02h in every bank of slice %0d",
+                   offsets[0], offsets[1], slice));
+    send_simple(OP_CLEAR, slice);
+    wait_responses();
+    for (int bank = 0; bank < 4; bank++) begin
+      foreach (offsets[o]) begin
+        int tries = 0;
+        bit found = 1'b0;
+        while (!found && tries < 20) begin
+          logic [319:0] first;
+          logic [63:0] first_indices;
+
+          // Draw a key at the offset, then three more in its bucket
+          do begin
+            first = random_key();
+            first_indices = fle_indices(first, ahead().seeds(slice));
+          end while (first_indices[13*bank +: 5] != offsets[o]);
+          steps.delete();
+          group.delete();
+          group_indices.delete();
+          for (int i = 0; i < 4; i++) begin
+            logic [319:0] key = i == 0 ? first : bucket_neighbour(first, bank);
+            logic [10:0] taken [$] = {indices, group_indices};
+            logic [10:0] index = other_index(taken);
+            for (int other = 0; other < 4; other++)
+              if (other != bank) add_preset(slice, key, other, 4'd8);
+            add_insert(key, index);
+            group.push_back(key);
+            group_indices.push_back(index);
+          end
+
+          // Keep the group only if it and every earlier group still hit where placed
+          found = rehearse(slice, scratch) == 0;
+          foreach (group_indices[i])
+            if (stored_bank(scratch, slice, group_indices[i]) != 2'(bank)) found = 1'b0;
+          if (found) begin
+            logic [319:0] all_keys [$] = {keys, group};
+            logic [10:0] all_indices [$] = {indices, group_indices};
+            foreach (all_keys[i]) begin
+              logic hit;
+              logic [12:0] flow;
+              scratch.lookup(slice, all_keys[i], hit, flow);
+              if (hit !== 1'b1 || flow[10:0] != all_indices[i]) found = 1'b0;
+            end
+          end
+          tries++;
+        end
+        if (!found) begin
+          fail($sformatf("no key set fills a bank-%0d bucket at offset 0x%02h in the model", bank, offsets[o]));
+          return;
+        end
+        play_steps(slice);
+        keys = {keys, group};
+        indices = {indices, group_indices};
+      end
+    end
+
+    note($sformatf("looking up %0d flows of full buckets on lanes %0d and %0d", keys.size(), 2*slice, 2*slice + 1));
+    look_up_on_both_lanes(slice, keys);
+  endtask
+
   task automatic run_collision();
     logic [319:0] stored;
     logic [319:0] keys [$];
@@ -1972,6 +2079,7 @@ module fle_tb;
     two_movers_one_word(2);
     mover_into_new_word(2);
     word_zero_case(0);
+    full_bucket_case(1);
     repeat (200) @(negedge core_clk);
     probe_enabled = 1'b0;
     idle_lanes();
