@@ -26,8 +26,14 @@ foreach inst [$block getInsts] {
             lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
         }
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block $scan_master $name]
+
+    # Keep the flop in its placement region
+    if {$group ne "NULL"} {
+        $group addInst $scan_inst
+    }
     foreach {pin net} $connections {
         [$scan_inst findITerm $pin] connect $net
     }
