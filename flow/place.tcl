@@ -17,8 +17,13 @@ if {[info exists ::scan(stitch)]} {
 buffer_ports -inputs -outputs
 global_placement -timing_driven -incremental -density $::place(density) -pad_left $::place(padding) -pad_right $::place(padding)
 
-# Repair slew, capacitance and fan-out, the scan enable tree among them
+# Repair slew, capacitance and fan-out, the scan enable tree among them, and
+# cut the wires that run longer than the level allows
 estimate_parasitics -placement
-repair_design
+set wire_option {}
+if {[info exists ::place(max_wire_length)]} {
+    set wire_option [list -max_wire_length $::place(max_wire_length)]
+}
+repair_design {*}$wire_option
 report_stage 4_place
 save_stage 4_place

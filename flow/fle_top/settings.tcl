@@ -85,6 +85,11 @@ set ::place(density) 0.60
 set ::place(padding) 0
 set ::place(threads) 4
 
+# Buffer wires longer than 120 um. The engine's request bus and the locators'
+# read data cross up to 500 um of the north strip, and left to timing repair
+# they stayed unbuffered with slews of 300 to 600 ps (runs/top-13.rst).
+set ::place(max_wire_length) 120
+
 # Hold scan_en and test_mode off as the functional mode does. The top's scan
 # enable reaches every register of the die, which 741 ps cannot time, and
 # shift mode times it at 10 ns.
