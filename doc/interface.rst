@@ -441,7 +441,7 @@ Where requests meet
      - not accepted: ``key_ready`` of both lanes is 0
    * - both lanes of a slice on one key
      - both hit or both miss, with the same flow ID
-   * - lookup within three cycles of a SEED
+   * - lookup within four cycles of a SEED
      - the order is free: it may use the old or the new seeds
    * - response FIFO full
      - the engine starts no command; once the command FIFO is full,

@@ -208,7 +208,7 @@ once, one address per cycle, which takes 256 cycles. ``key_ready`` rises when
 it is done, a little over 256 cycles after the reset reaches the slice.
 ``doc/interface.rst`` promises about 300 cycles. At the same time the top
 clears all eight locators in parallel, which takes 2,048 cycles plus a drain
-of five. The engine takes no command until the locator clear is done.
+of six. The engine takes no command until the locator clear is done.
 Commands that arrive meanwhile wait in the command FIFO.
 
 Power-up contents of every SRAM and register are random, and nothing depends
@@ -269,8 +269,8 @@ table SRAMs. Edge ``eN`` is the ``N``-th rising edge after the accepting edge
    * - e7
      - result registered at the slice's north edge
    * - e8
-     - result registered again by the top, in the region just above the
-       slice, and driven across the north strip to the result lane
+     - result registered again by the top and driven across the north strip
+       to the result lane
    * - e9
      - result sampled by the record-fetch stage
 
@@ -366,6 +366,40 @@ slot.
 The engine keeps at most 20 working pointer words, four for the new flow's
 buckets and one for each of up to 16 movers. It reports the number of movers
 and the new flow's bank in the response.
+
+The engine lies in the middle of the north strip, and the slices and locator
+pairs lie up to 400 um from it, more than a buffered wire crosses in one
+cycle with logic in front of it. Every bus between them therefore takes two
+registers, one beside the engine and one beside the slice or locator pair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - bus
+     - beside the engine
+     - beside the slice or pair
+   * - table agent requests
+     - ``req_*_q``
+     - ``upd_*_q[s]``
+   * - table agent answers and ``upd_ready``
+     - ``agent_*_q``, the OR of the four slices
+     - ``upd_rsp_*_q[s]``, ``upd_ready_q``
+   * - seeds
+     - ``seed_q[s]`` in the engine
+     - ``seed_out_q[s]``, loaded the cycle after a SEED
+   * - locator accesses
+     - ``access_*_q``
+     - ``addr_q[p]``, ``wdata_q[p]``
+   * - locator read data
+     - ``rdata_q``, the OR of the four pairs
+     - ``pair_rdata_q[p]``
+
+Each of these adds a cycle to the engine's round trips but none to a lookup.
+The engine waits for the agent's and the locator's valid bits, so it needs no
+other change. The first routed top with one register on these buses missed
+setup by up to 668 ps at global route, on the request data, the seeds and
+the locator data (run top-14).
 
 Memory BIST
 -----------
@@ -609,11 +643,11 @@ above the slices and 4.32 um below the north edge, and the north strip is
 195.2 um tall. The locators block M1 to M4 across their columns, so the
 channel under them carries the engine's buses along the strip on M2, M4 and
 M6. With 4.32 um there, 5,251 nets had to cross the two locator columns
-beside the engine on 4,390 tracks (run top-11). The channel also holds one
-region per slice, 24 um tall and as wide as the slice, for the top's
-registers of that slice's requests, responses, seeds and results (1,232 per
-slice), so that only the shared request bus and the merged response run the
-width of the strip.
+beside the engine on 4,390 tracks (run top-11). The placer chooses where the
+top's registers lie. Regions 24 um tall above each slice for that slice's
+1,288 request, response, seed and result registers raised the global route's
+demand to 326% of the tracks at the slices' north edges, and the global
+route failed (run top-14).
 
 .. list-table::
    :header-rows: 1
@@ -782,13 +816,13 @@ top's budgets plus the top's own wire and buffers on the way. They are set in
        across the south strip
    * - ``res_*`` out
      - 450 ps
-     - the top's result register in the region just above the slice, which
-       leaves the top 268.7 ps less its wire of at most 24 um
+     - the top's result register between the slice and the north edge, which
+       leaves the top 268.7 ps for its wire
    * - ``upd_*``, ``seed_value``, ``core_srst_n`` in, ``upd_*`` out
      - 450 ps
-     - the top's register and its wire from the engine to the farthest slice,
-       which leaves the slice 740.7 - 22 - 450 = 268.7 ps to its first or
-       from its last register
+     - the top's register beside the slice and its wire, which leaves the
+       slice 740.7 - 22 - 450 = 268.7 ps to its first or from its last
+       register
    * - ``scan_in``, ``scan_out``
      - 300 ps
      - chains 0 to 31 run from the top's ports straight through the slices,
@@ -804,7 +838,7 @@ turned locators and a 65 um north strip, with the slice driving the top's
 ports directly. With upright locators the results cross about 200 um to the
 north edge, and on the first top clock tree 176 of 229 failing endpoints were
 result ports, up to 85 ps short (run top-10). The top now registers the
-results (e8) in the region just above each slice, and the slice delivers
+results (e8) between each slice and the north edge, and the slice delivers
 them by 450 ps, which its result registers next to the pins meet.
 
 The slice's timing views are written without the port drivers, because the
@@ -871,10 +905,10 @@ Sizes
    * - ``fle_top`` own logic
      - 25,000 cells
      - 50,000 cells
-     - 58,534 cells (13,659 registers)
+     - 65,201 cells (16,019 registers)
 
 Sign-off allows a synthesized level up to 1.5 times its planned size, so the
-top's 58,534 cells stay within its 75,000. The top came out well above its
+top's 65,201 cells stay within its 75,000. The top came out well above its
 estimate, mostly in registers: the engine's twenty working pointer words and
 resident records, the four-entry command FIFO with its 320-bit key, and the
 request and response registers on both sides of each slice's ``upd_``

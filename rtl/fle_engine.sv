@@ -83,6 +83,8 @@ module fle_engine
   logic        in_use_q;
   logic [17:0] fail_q;
   logic [159:0] seed_q [4];
+  logic        seed_copy_q;
+  logic [159:0] seed_out_q [4];
 
   // Hash of the new flow
   logic        hash_load_q;
@@ -449,8 +451,26 @@ module fle_engine
     end
   end
 
+  // Copy the seeds a cycle later into the registers that drive the slices.
+  // These lie beside the slices, up to 400 um from the engine's hash.
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      seed_copy_q <= 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        seed_out_q[s] <= '0;
+      end
+    end else begin
+      seed_copy_q <= state_q == S_DISPATCH && cmd_q.error == ERR_NONE && cmd_q.opcode == OP_SEED;
+      if (seed_copy_q) begin
+        for (int s = 0; s < 4; s++) begin
+          seed_out_q[s] <= seed_q[s];
+        end
+      end
+    end
+  end
+
   for (genvar s = 0; s < 4; s++) begin : g_seed
-    assign seed_value[160*s +: 160] = seed_q[s];
+    assign seed_value[160*s +: 160] = seed_out_q[s];
   end
 
   // Count movers for the response

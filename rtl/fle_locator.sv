@@ -22,13 +22,21 @@ module fle_locator
 
   localparam logic [10:0] LAST_ADDR = 11'h7FF;
 
+  logic        access_valid_q;
+  logic [1:0]  access_slice_q;
+  logic        access_write_q;
+  logic [10:0] access_addr_q;
+  locator_t    access_wdata_q;
   logic [3:0]  ce_q;
   logic        we_q;
   logic [10:0] addr_q [4];
   locator_t    wdata_q [4];
   logic [77:0] ram_rdata [4];
   logic [3:0]  read_sel_q;
+  logic [77:0] pair_rdata_q [4];
+  logic [3:0]  pair_sel_q;
   logic        read_func_q;
+  logic        pair_func_q;
   logic        rdata_valid_q;
   locator_t    rdata_q;
 
@@ -48,8 +56,8 @@ module fle_locator
   logic        bist_we_q;
   logic [10:0] bist_addr_q;
   logic        bist_wbit_q;
-  logic [2:0]  expect_valid_q;
-  logic [2:0]  expect_bit_q;
+  logic [3:0]  expect_valid_q;
+  logic [3:0]  expect_bit_q;
 
   logic has_read;
   logic has_write;
@@ -63,26 +71,45 @@ module fle_locator
   logic last_element;
   logic [2:0] next_element;
 
-  // Register functional accesses per locator pair
+  // Register functional accesses beside the engine. The locator pairs lie up
+  // to 400 um away, so an access crosses the north strip in a cycle of its own.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      ce_q <= '0;
+      access_valid_q <= 1'b0;
     end else begin
-      ce_q <= access_valid ? 4'b0001 << access_slice : 4'b0000;
+      access_valid_q <= access_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (access_valid) begin
-      we_q <= access_write;
+      access_slice_q <= access_slice;
+      access_write_q <= access_write;
+      access_addr_q <= access_addr;
+      access_wdata_q <= access_wdata;
+    end
+  end
+
+  // Register functional accesses per locator pair
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      ce_q <= '0;
+    end else begin
+      ce_q <= access_valid_q ? 4'b0001 << access_slice_q : 4'b0000;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_valid_q) begin
+      we_q <= access_write_q;
     end
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_pair_regs
     always_ff @(posedge clk) begin
-      if (access_valid && access_slice == p) begin
-        addr_q[p] <= access_addr;
-        wdata_q[p] <= access_wdata;
+      if (access_valid_q && access_slice_q == p) begin
+        addr_q[p] <= access_addr_q;
+        wdata_q[p] <= access_wdata_q;
       end
     end
   end
@@ -107,25 +134,38 @@ module fle_locator
     end
   end
 
-  // Capture read data of the pair that was read
+  // Capture read data beside the pair that was read, then a cycle later
+  // beside the engine
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       read_sel_q <= '0;
+      pair_sel_q <= '0;
       read_func_q <= 1'b0;
+      pair_func_q <= 1'b0;
       rdata_valid_q <= 1'b0;
     end else begin
       read_sel_q <= (ce_q & {4{!we_q}}) | (bist_pairs_q & {4{bist_en_q && bist_ce_q && !bist_we_q}});
+      pair_sel_q <= read_sel_q;
       read_func_q <= |ce_q && !we_q;
-      rdata_valid_q <= read_func_q;
+      pair_func_q <= read_func_q;
+      rdata_valid_q <= pair_func_q;
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_pair_rdata
+    always_ff @(posedge clk) begin
+      if (read_sel_q[p]) begin
+        pair_rdata_q[p] <= ram_rdata[p];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (|read_sel_q) begin
-      rdata_q <= (read_sel_q[0] ? ram_rdata[0] : 78'b0)
-               | (read_sel_q[1] ? ram_rdata[1] : 78'b0)
-               | (read_sel_q[2] ? ram_rdata[2] : 78'b0)
-               | (read_sel_q[3] ? ram_rdata[3] : 78'b0);
+    if (|pair_sel_q) begin
+      rdata_q <= (pair_sel_q[0] ? pair_rdata_q[0] : 78'b0)
+               | (pair_sel_q[1] ? pair_rdata_q[1] : 78'b0)
+               | (pair_sel_q[2] ? pair_rdata_q[2] : 78'b0)
+               | (pair_sel_q[3] ? pair_rdata_q[3] : 78'b0);
     end
   end
 
@@ -177,7 +217,7 @@ module fle_locator
           if (element_end) begin
             if (last_element) begin
               busy_q <= 1'b0;
-              drain_q <= 3'd5;
+              drain_q <= 3'd6;
             end else begin
               element_q <= next_element;
               descending_q <= next_descending;
@@ -202,7 +242,7 @@ module fle_locator
       bist_en_q <= busy_q;
       bist_ce_q <= op_read || op_write;
       bist_pairs_q <= mask_q;
-      expect_valid_q <= {expect_valid_q[1:0], op_read};
+      expect_valid_q <= {expect_valid_q[2:0], op_read};
     end
   end
 
@@ -210,16 +250,16 @@ module fle_locator
     bist_we_q <= op_write;
     bist_addr_q <= step_addr_q;
     bist_wbit_q <= write_bit;
-    expect_bit_q <= {expect_bit_q[1:0], read_bit};
+    expect_bit_q <= {expect_bit_q[2:0], read_bit};
   end
 
   // Compare each locator of the pair against the background
   always_ff @(posedge clk) begin
     if (!srst_n || seq_start) begin
       fail_q <= '0;
-    end else if (expect_valid_q[2]) begin
-      fail_q[0] <= fail_q[0] || (rdata_q[38:0] != {39{expect_bit_q[2]}});
-      fail_q[1] <= fail_q[1] || (rdata_q[77:39] != {39{expect_bit_q[2]}});
+    end else if (expect_valid_q[3]) begin
+      fail_q[0] <= fail_q[0] || (rdata_q[38:0] != {39{expect_bit_q[3]}});
+      fail_q[1] <= fail_q[1] || (rdata_q[77:39] != {39{expect_bit_q[3]}});
     end
   end
 

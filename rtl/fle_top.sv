@@ -76,6 +76,15 @@ module fle_top
   logic         seq_done;
   logic [1:0]   seq_fail;
 
+  // Request stage beside the engine
+  logic         req_valid_q;
+  logic [1:0]   req_slice_q;
+  logic [2:0]   req_op_q;
+  logic [31:0]  req_addr_q;
+  logic [19:0]  req_offset_q;
+  logic [3:0]   req_mask_q;
+  logic [511:0] req_wdata_q;
+
   // Slice request registers, north side
   logic [3:0]   upd_valid_q;
   logic [2:0]   upd_op_q [4];
@@ -95,9 +104,11 @@ module fle_top
   logic [15:0]  upd_rsp_counter_q [4];
   logic [463:0] upd_rsp_ptr_q [4];
   logic [15:0]  upd_rsp_fail_q [4];
-  logic [15:0]  agent_counter;
-  logic [463:0] agent_ptr;
-  logic [15:0]  agent_fail;
+  logic [3:0]   agent_ready_q;
+  logic         agent_rsp_valid_q;
+  logic [15:0]  agent_counter_q;
+  logic [463:0] agent_ptr_q;
+  logic [15:0]  agent_fail_q;
 
   logic [1:0]   slice_res_valid [4];
   logic [1:0]   slice_res_hit [4];
@@ -208,11 +219,11 @@ module fle_top
     .req_offset       (req_offset),
     .req_mask         (req_mask),
     .req_wdata        (req_wdata),
-    .agent_ready      (upd_ready_q),
-    .agent_rsp_valid  (|upd_rsp_valid_q),
-    .agent_rsp_counter(agent_counter),
-    .agent_rsp_ptr    (agent_ptr),
-    .agent_rsp_fail   (agent_fail),
+    .agent_ready      (agent_ready_q),
+    .agent_rsp_valid  (agent_rsp_valid_q),
+    .agent_rsp_counter(agent_counter_q),
+    .agent_rsp_ptr    (agent_ptr_q),
+    .agent_rsp_fail   (agent_fail_q),
     .loc_valid        (loc_valid),
     .loc_slice        (loc_slice),
     .loc_write        (loc_write),
@@ -245,27 +256,48 @@ module fle_top
     .seq_fail       (seq_fail)
   );
 
+  // Register each request beside the engine. The slices lie up to 400 um
+  // away, so the request crosses the north strip in a cycle of its own.
+  always_ff @(posedge core_clk) begin
+    if (!core_srst_n[0]) begin
+      req_valid_q <= 1'b0;
+    end else begin
+      req_valid_q <= req_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (req_valid) begin
+      req_slice_q <= req_slice;
+      req_op_q <= req_op;
+      req_addr_q <= req_addr;
+      req_offset_q <= req_offset;
+      req_mask_q <= req_mask;
+      req_wdata_q <= req_wdata;
+    end
+  end
+
   // Register requests per slice
   always_ff @(posedge core_clk) begin
     if (!core_srst_n[0]) begin
       upd_valid_q <= '0;
     end else begin
-      upd_valid_q <= req_valid ? 4'b0001 << req_slice : 4'b0000;
+      upd_valid_q <= req_valid_q ? 4'b0001 << req_slice_q : 4'b0000;
     end
   end
 
   // Request data needs no enable because a slice reads it only with its valid bit
   always_ff @(posedge core_clk) begin
     for (int s = 0; s < 4; s++) begin
-      upd_op_q[s] <= req_op;
-      upd_addr_q[s] <= req_addr;
-      upd_offset_q[s] <= req_offset;
-      upd_mask_q[s] <= req_mask;
-      upd_wdata_q[s] <= req_wdata;
+      upd_op_q[s] <= req_op_q;
+      upd_addr_q[s] <= req_addr_q;
+      upd_offset_q[s] <= req_offset_q;
+      upd_mask_q[s] <= req_mask_q;
+      upd_wdata_q[s] <= req_wdata_q;
     end
   end
 
-  // Register answers. A slice drives zero data outside its response pulse, so the four are ORed.
+  // Register answers beside each slice
   always_ff @(posedge core_clk) begin
     upd_ready_q <= upd_ready;
     upd_rsp_valid_q <= upd_rsp_valid;
@@ -276,9 +308,22 @@ module fle_top
     end
   end
 
-  assign agent_counter = upd_rsp_counter_q[0] | upd_rsp_counter_q[1] | upd_rsp_counter_q[2] | upd_rsp_counter_q[3];
-  assign agent_ptr = upd_rsp_ptr_q[0] | upd_rsp_ptr_q[1] | upd_rsp_ptr_q[2] | upd_rsp_ptr_q[3];
-  assign agent_fail = upd_rsp_fail_q[0] | upd_rsp_fail_q[1] | upd_rsp_fail_q[2] | upd_rsp_fail_q[3];
+  // Merge the answers beside the engine, a cycle later. A slice drives zero
+  // data outside its response pulse, so the four are ORed.
+  always_ff @(posedge core_clk) begin
+    if (!core_srst_n[0]) begin
+      agent_rsp_valid_q <= 1'b0;
+    end else begin
+      agent_rsp_valid_q <= |upd_rsp_valid_q;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    agent_ready_q <= upd_ready_q;
+    agent_counter_q <= upd_rsp_counter_q[0] | upd_rsp_counter_q[1] | upd_rsp_counter_q[2] | upd_rsp_counter_q[3];
+    agent_ptr_q <= upd_rsp_ptr_q[0] | upd_rsp_ptr_q[1] | upd_rsp_ptr_q[2] | upd_rsp_ptr_q[3];
+    agent_fail_q <= upd_rsp_fail_q[0] | upd_rsp_fail_q[1] | upd_rsp_fail_q[2] | upd_rsp_fail_q[3];
+  end
 
   // Slices
   fle_slice u_slice0 (

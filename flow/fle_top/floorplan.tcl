@@ -161,6 +161,3 @@ tapcell -tapcell_master $::floorplan(tap_cell) -endcap_master $::floorplan(tap_c
 
 # Place the pins
 source [file join [file dirname [info script]] pin_place.tcl]
-
-# Keep each slice's interface registers above it
-source [file join [file dirname [info script]] regions.tcl]

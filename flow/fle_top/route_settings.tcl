@@ -8,7 +8,9 @@ set ::cts(max_skew) 60
 set ::cts(hold_margin) 15
 
 # Routing
-set ::route(adjustments) {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# top-13 ended 36,911 tracks over a capacity reduced by 0.25 and still routed
+# with no violation, so the top keeps 0.15 of each layer free
+set ::route(adjustments) {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set ::route(fill_cells) {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 
 # Routed repair

@@ -46,14 +46,10 @@ set ::floorplan(rotated_between) 13.500
 set ::floorplan(rotated_above) 2.700
 set ::floorplan(upright_above) 4.320
 
-# A channel under the locators, as tall as the slices' interface regions. The
+# A channel under the locators for the engine's buses to the slices. The
 # locators block M1 to M4, and with only 4.32 um under them the engine's buses
 # had 4,390 tracks where 5,251 nets had to cross (runs/top-11.rst).
 set ::floorplan(upright_below) 24.000
-
-# Height of the region above each slice that holds the top's registers of that
-# slice's request, response, results and seeds
-set ::floorplan(interface_height) 24.0
 
 # Taps
 set ::floorplan(tap_cell) TAPCELL_ASAP7_75t_L
