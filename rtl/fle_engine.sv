@@ -83,7 +83,6 @@ module fle_engine
   logic        in_use_q;
   logic [17:0] fail_q;
   logic [159:0] seed_q [4];
-  logic        seed_copy_q;
   logic [159:0] seed_out_q [4];
 
   // Hash of the new flow
@@ -426,9 +425,10 @@ module fle_engine
     end
   end
 
-  // Command register
+  // Command register. It follows the FIFO's head while the engine is idle,
+  // so that its wide enable is a state bit rather than the start condition.
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (state_q == S_IDLE) begin
       cmd_q <= cmd_data;
     end
   end
@@ -452,20 +452,12 @@ module fle_engine
   end
 
   // Copy the seeds a cycle later into the registers that drive the slices.
-  // These lie beside the slices, up to 400 um from the engine's hash.
+  // These lie beside the slices, up to 400 um from the engine's hash, so they
+  // take no enable or reset. A core reset lasts long enough to zero them from
+  // seed_q.
   always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      seed_copy_q <= 1'b0;
-      for (int s = 0; s < 4; s++) begin
-        seed_out_q[s] <= '0;
-      end
-    end else begin
-      seed_copy_q <= state_q == S_DISPATCH && cmd_q.error == ERR_NONE && cmd_q.opcode == OP_SEED;
-      if (seed_copy_q) begin
-        for (int s = 0; s < 4; s++) begin
-          seed_out_q[s] <= seed_q[s];
-        end
-      end
+    for (int s = 0; s < 4; s++) begin
+      seed_out_q[s] <= seed_q[s];
     end
   end
 

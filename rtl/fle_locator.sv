@@ -40,6 +40,9 @@ module fle_locator
   logic        rdata_valid_q;
   locator_t    rdata_q;
 
+  logic        start_q;
+  logic        start_march_q;
+  logic [3:0]  start_mask_q;
   logic        busy_q;
   logic        march_q;
   logic [3:0]  mask_q;
@@ -82,12 +85,10 @@ module fle_locator
   end
 
   always_ff @(posedge clk) begin
-    if (access_valid) begin
-      access_slice_q <= access_slice;
-      access_write_q <= access_write;
-      access_addr_q <= access_addr;
-      access_wdata_q <= access_wdata;
-    end
+    access_slice_q <= access_slice;
+    access_write_q <= access_write;
+    access_addr_q <= access_addr;
+    access_wdata_q <= access_wdata;
   end
 
   // Register functional accesses per locator pair
@@ -184,6 +185,21 @@ module fle_locator
   assign last_element = !march_q || element_q == 3'd5;
   assign next_element = element_q + 3'd1;
 
+  // Register the start, whose condition comes from the engine's state and
+  // the agents' ready bits and whose enable reaches the whole sequencer
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      start_q <= 1'b0;
+    end else begin
+      start_q <= seq_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_march_q <= seq_march;
+    start_mask_q <= seq_mask;
+  end
+
   // Step through the elements, one operation a cycle
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -201,10 +217,10 @@ module fle_locator
       if (drain_q != 3'd0) begin
         drain_q <= drain_q - 3'd1;
       end
-      if (seq_start) begin
+      if (start_q) begin
         busy_q <= 1'b1;
-        march_q <= seq_march;
-        mask_q <= seq_mask;
+        march_q <= start_march_q;
+        mask_q <= start_mask_q;
         element_q <= '0;
         step_addr_q <= '0;
         phase_q <= 1'b0;
@@ -255,7 +271,7 @@ module fle_locator
 
   // Compare each locator of the pair against the background
   always_ff @(posedge clk) begin
-    if (!srst_n || seq_start) begin
+    if (!srst_n || start_q) begin
       fail_q <= '0;
     end else if (expect_valid_q[3]) begin
       fail_q[0] <= fail_q[0] || (rdata_q[38:0] != {39{expect_bit_q[3]}});

@@ -266,15 +266,14 @@ module fle_top
     end
   end
 
+  // No enable, which would fan out across the whole request
   always_ff @(posedge core_clk) begin
-    if (req_valid) begin
-      req_slice_q <= req_slice;
-      req_op_q <= req_op;
-      req_addr_q <= req_addr;
-      req_offset_q <= req_offset;
-      req_mask_q <= req_mask;
-      req_wdata_q <= req_wdata;
-    end
+    req_slice_q <= req_slice;
+    req_op_q <= req_op;
+    req_addr_q <= req_addr;
+    req_offset_q <= req_offset;
+    req_mask_q <= req_mask;
+    req_wdata_q <= req_wdata;
   end
 
   // Register requests per slice
@@ -446,16 +445,15 @@ module fle_top
   // The results cross about 200 um of north strip to their ports, more than one cycle's
   // share of wire allows, so the spare cycle of the latency limit registers them here.
   // The fields are reset too, because a lane's fields are 0 whenever its valid bit is.
-  always_ff @(posedge core_clk) begin
-    if (!core_srst_n[0]) begin
-      for (int s = 0; s < 4; s++) begin
+  // Each slice's reset copy resets them, since it is the copy that lies beside the slice.
+  for (genvar s = 0; s < 4; s++) begin : g_result_regs
+    always_ff @(posedge core_clk) begin
+      if (!core_srst_n[s + 1]) begin
         result_valid_q[s] <= '0;
         result_hit_q[s] <= '0;
         result_flow_id_q[s] <= '0;
         result_tag_q[s] <= '0;
-      end
-    end else begin
-      for (int s = 0; s < 4; s++) begin
+      end else begin
         result_valid_q[s] <= slice_res_valid[s];
         result_hit_q[s] <= slice_res_hit[s];
         result_flow_id_q[s] <= slice_flow_id[s];
