@@ -9,9 +9,77 @@ set_routing_layers -signal $::route(signal_layers) -clock $::route(clock_layers)
 # average, so that the tree is sized for the layers it will take
 set_wire_rc -clock -layer $::cts(wire_layer)
 
+# Take the clock pins of the macros that the level names off the clock, so
+# that the tree builder does not give them a tree of their own
+set block [ord::get_db_block]
+set leaf_macros {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $::cts(leaf_macros) [[$inst getMaster] getName]] < 0} {
+        continue
+    }
+    set pin [$inst findITerm $::cts(macro_clock_pin)]
+    lappend leaf_macros $inst [$pin getNet]
+    $pin disconnect
+}
+
 # Build the tree through the clock gates, with a bound on skew
 clock_tree_synthesis -root_buf $::cts(root_buffer) -buf_list $::cts(buffers) \
     -max_skew $::cts(max_skew) -apply_ndr root_only
+
+# Return the nets of a clock's tree, following its buffers down from the root
+proc tree_nets {root} {
+    set nets [dict create [$root getName] $root]
+    set open [list $root]
+    while {[llength $open]} {
+        set net [lindex $open 0]
+        set open [lrange $open 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                set next [$output getNet]
+                if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $nets [$next getName]]} {
+                    dict set nets [$next getName] $next
+                    lappend open $next
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# Hang each of those macros on the leaf net of the nearest register of its clock
+foreach {inst clock_net} $leaf_macros {
+    set nets [tree_nets $clock_net]
+    set pin [$inst findITerm $::cts(macro_clock_pin)]
+    lassign [$pin getAvgXY] found x y
+    set best_net NULL
+    set best_distance 0
+    foreach sink [$block getInsts] {
+        set clock_pin [$sink findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || ![[$sink getMaster] isSequential]} {
+            continue
+        }
+        set leaf [$clock_pin getNet]
+        if {![dict exists $nets [$leaf getName]]} {
+            continue
+        }
+        lassign [$sink getLocation] sink_x sink_y
+        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        if {$best_net eq "NULL" || $distance < $best_distance} {
+            set best_net $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best_net eq "NULL"} {
+        error "cts: no register leaf for [$inst getName]"
+    }
+    $pin connect $best_net
+    puts [format "cts: [$inst getName] clocked from [$best_net getName], %.1f um from its nearest register" \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
 
 # Time the built tree, then repair setup at the slow corner and hold at both
 read_clocked_constraints

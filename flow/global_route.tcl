@@ -17,7 +17,7 @@ global_route -congestion_report_file $build_dir/reports/7_congestion.rpt -verbos
 # Repair on the routed wires, then route what the repair moved
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $::cts(hold_margin)
+repair_timing -hold -hold_margin $::route(hold_margin)
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_final.rpt

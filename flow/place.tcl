@@ -5,6 +5,29 @@ source [file join [file dirname [info script]] common.tcl]
 open_stage 3_pdn
 set_routing_layers -signal $::route(signal_layers) -clock $::route(clock_layers)
 
+# Weight the signal nets of up to 16 pins on the macros that the level names,
+# so that the registers at those pins stay beside them. Clocks, the scan
+# enable and other wide nets keep their weight.
+if {[info exists ::place(pin_net_weight)]} {
+    set weighted 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $::place(pin_net_weight) $master]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match -nocase *clk* [$net getName]]
+                    || [llength [$net getITerms]] + [llength [$net getBTerms]] > 16} {
+                continue
+            }
+            $net setWeight [dict get $::place(pin_net_weight) $master]
+            incr weighted
+        }
+    }
+    puts "place: $weighted nets at macro pins weighted"
+}
+
 # Place once for the chain order, stitch, then place again driven by timing
 global_placement -density $::place(density) -pad_left $::place(padding) -pad_right $::place(padding)
 if {[info exists ::scan(stitch)]} {

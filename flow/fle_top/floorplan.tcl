@@ -112,6 +112,13 @@ foreach name $slices {
     incr index
 }
 
+# Move the two middle pairs apart, so that the engine between them has
+# ::floorplan(engine_gap) and no locator column splits it
+set middle_gap [expr {$slice_pitch - $slice_width / 2 - $locator_width}]
+set engine_shift [snap_up [expr {max(0.0, ($::floorplan(engine_gap) - $middle_gap) / 2)}] $x_grid]
+puts [format "floorplan: middle pairs moved %.3f um apart each, engine gap %.1f um" $engine_shift \
+    [expr {$middle_gap + 2 * $engine_shift}]]
+
 # Place the locators
 # Locators 2s and 2s+1 serve slice s. Upright, their pin edges face each other
 # across the slice's column. Turned, the lower row has its pins north (R270)
@@ -138,6 +145,11 @@ foreach name $locators {
         } else {
             set x [snap_up [expr {$slice_x + $slice_width - $gap - $locator_width / 2}] $x_grid]
             set orient R0
+        }
+        if {$slice == 1} {
+            set x [expr {$x - $engine_shift}]
+        } elseif {$slice == 2} {
+            set x [expr {$x + $engine_shift}]
         }
         set y $lower_y
     }

@@ -4,7 +4,14 @@
 set ::cts(wire_layer) M5
 set ::cts(root_buffer) BUFx12_ASAP7_75t_L
 set ::cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set ::cts(max_skew) 60
+# Inside the engine the placed tree's skew took 90 to 118 ps off the worst
+# paths (runs/top-15.rst), so the top bounds it at 30 ps
+set ::cts(max_skew) 30
+
+# The tree builder clocked the locators 113 ps after the registers that capture
+# their read data (runs/top-15.rst). They hang on the registers' leaf nets instead.
+set ::cts(leaf_macros) {fakeram7_2048x39}
+set ::cts(macro_clock_pin) clk
 set ::cts(hold_margin) 15
 
 # Routing
@@ -12,6 +19,11 @@ set ::cts(hold_margin) 15
 # with no violation, so the top keeps 0.15 of each layer free
 set ::route(adjustments) {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set ::route(fill_cells) {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+
+# Repair hold on the global route's wires to 5 ps and leave the rest of the
+# margin to the routed repair. At 15 ps, 4,496 hold buffers for 389 ends
+# overflowed the incremental route (runs/top-16.rst).
+set ::route(hold_margin) 5
 
 # Routed repair
 set ::final(setup_margin) 5

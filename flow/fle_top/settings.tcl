@@ -46,6 +46,11 @@ set ::floorplan(rotated_between) 13.500
 set ::floorplan(rotated_above) 2.700
 set ::floorplan(upright_above) 4.320
 
+# Width between the two middle locators, where the update engine lies. At
+# the quarter points of their slices they left it 90 um, and the engine's
+# 190 um of logic lay across both columns (runs/top-16.rst).
+set ::floorplan(engine_gap) 200.0
+
 # A channel under the locators for the engine's buses to the slices. The
 # locators block M1 to M4, and with only 4.32 um under them the engine's buses
 # had 4,390 tracks where 5,251 nets had to cross (runs/top-11.rst).
@@ -77,7 +82,9 @@ set ::power(m8_m9_cut_pitch) 0.114
 set ::power(m9_width) 5.600
 
 # Placement
-set ::place(density) 0.60
+# At 0.60 the engine packed itself against the channel under the locators,
+# and the global route asked for up to 380% of the tracks there (runs/top-17.rst)
+set ::place(density) 0.50
 set ::place(padding) 0
 set ::place(threads) 4
 
@@ -85,6 +92,13 @@ set ::place(threads) 4
 # read data cross up to 500 um of the north strip, and left to timing repair
 # they stayed unbuffered with slews of 300 to 600 ps (runs/top-13.rst).
 set ::place(max_wire_length) 120
+
+# Pull the registers at the locators' and the slices' pins to those pins.
+# Left free, the placer put the locators' read capture registers up to 408 um
+# from their macros (runs/top-15.rst) and the slices' answer registers up to
+# 409 um from their slices (runs/top-17.rst). A region between each pair's
+# macros congested the channel under them instead (runs/top-16.rst).
+set ::place(pin_net_weight) {fakeram7_2048x39 8 fle_slice 8}
 
 # Hold scan_en and test_mode off as the functional mode does. The top's scan
 # enable reaches every register of the die, which 741 ps cannot time, and
