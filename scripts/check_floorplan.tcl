@@ -138,6 +138,9 @@ foreach inst [$block getInsts] {
     } elseif {[$master isBlock]} {
         fail macros/unknown "[$inst getName] of $name is neither slice nor locator"
         set macro_area [expr {$macro_area + $area}]
+    } elseif {[regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
+        # Fill, decap and taps fill the rows and do not count as used
+        continue
     } else {
         lappend cells $inst
         set cell_area [expr {$cell_area + $area}]
@@ -199,6 +202,19 @@ set slice_top 0
 foreach inst $slices {
     set slice_top [expr {max($slice_top, [[$inst getBBox] yMax])}]
 }
+# The pairs of the two middle slices move outward by the same amount, to
+# leave the engine its gap between them
+set shift 0
+if {[info exists ::floorplan(engine_gap)] && [llength $slices] == 4 && [llength $locators] == 8} {
+    set slice_width [expr {[[[lindex $slices 0] getBBox] xMax] - [[[lindex $slices 0] getBBox] xMin]}]
+    set pitch [expr {[[[lindex $slices 1] getBBox] xMin] - [[[lindex $slices 0] getBBox] xMin]}]
+    set locator_width [expr {[[[lindex $locators 0] getBBox] xMax] - [[[lindex $locators 0] getBBox] xMin]}]
+    set middle [um [expr {$pitch - $slice_width / 2 - $locator_width}]]
+    set shift [expr {round(max(0.0, ($::floorplan(engine_gap) - $middle) / 2 + $::floorplan(macro_x_grid)) * $dbu)}]
+    set gap [um [expr {[[[lindex $locators 4] getBBox] xMin] - [[[lindex $locators 3] getBBox] xMax]}]]
+    check macros/engine_gap [expr {$gap >= $::floorplan(engine_gap) - 1.0}] \
+        [format "%.1f um between the middle locators, at least %.1f" $gap $::floorplan(engine_gap)]
+}
 set index 0
 foreach inst $locators {
     set name [$inst getName]
@@ -210,8 +226,15 @@ foreach inst $locators {
     set slice [lindex $slices [expr {$index / 2}]]
     if {$slice ne ""} {
         set span [$slice getBBox]
-        check macros/$name/column [expr {[$box xMin] >= [$span xMin] && [$box xMax] <= [$span xMax]}] \
-            "above [$slice getName]"
+        set west [$span xMin]
+        set east [$span xMax]
+        if {$index / 2 == 1} {
+            set west [expr {$west - $shift}]
+        } elseif {$index / 2 == 2} {
+            set east [expr {$east + $shift}]
+        }
+        check macros/$name/column [expr {[$box xMin] >= $west && [$box xMax] <= $east}] \
+            "above [$slice getName], or beside it toward the edge by the engine's gap"
     }
     incr index
 }
