@@ -128,22 +128,25 @@ Each level (``fle_slice`` and ``fle_top``) is built by make under
      - contents
      - where make puts it
    * - GDS
-     - the routed layout, merged with the standard cells and SRAM macros
-     - not produced yet, because the flow does not route yet
+     - the routed layout, merged with the standard cells and, at the top,
+       the slice's GDS; the ``fakeram`` macros stay empty cells
+     - ``build/LEVEL/final.gds`` (target ``LEVEL-gds``)
    * - LEF
      - abstract with pins and routing blockages
      - ``build/LEVEL/views/LEVEL.lef`` (target ``LEVEL-views``)
    * - Liberty
-     - timing model, one file per corner: slow (SS, 0.63 V, 100 C) and fast
-     - ``build/LEVEL/views/LEVEL_ss.lib`` and ``LEVEL_ff.lib`` (target
-       ``LEVEL-views``)
+     - timing model, one file per corner: slow (SS, 0.63 V, 100 C), fast
+       and typical
+     - ``build/LEVEL/views/LEVEL_ss.lib``, ``LEVEL_ff.lib`` and
+       ``LEVEL_tt.lib`` (target ``LEVEL-views``)
    * - netlist
-     - the Verilog netlist with scan
-     - ``build/synth/LEVEL/LEVEL.v`` after synthesis. The netlist with scan
-       and repair comes from the routed layout, which is not produced yet.
+     - the routed Verilog netlist with scan, clock tree and repair, without
+       taps, fill and decaps
+     - ``build/LEVEL/final.v`` (target ``LEVEL-final``)
    * - SPEF
-     - extracted parasitics, per corner
-     - not produced yet
+     - extracted parasitics of the routed layout, one extraction for both
+       corners
+     - ``build/LEVEL/final.spef`` (target ``LEVEL-final``)
    * - SDC
      - one file per mode, with the derates and, at the top, the clock
        crossings
@@ -192,12 +195,17 @@ The block does not meet these targets, and you should plan for them.
      - Each table read by the update engine costs lane ``2s`` of its slice
        one acceptance slot, beyond the one slot per table write cycle that is
        allowed. The sustained testbench run loses 224 such slots over its
-       eight lanes, and the lanes take 7.823 keys per cycle instead of 8.
+       eight lanes, and the lanes take 7.850 keys per cycle instead of 8.
    * - insert time
-     - An insert into empty buckets takes 32 core cycles from its last beat
+     - An insert into empty buckets takes 37 core cycles from its last beat
        to the first lookup that sees it. The worst legal insert (16
-       residents that all move) takes 124 cycles, against the 64 allowed.
+       residents that all move) takes 133 cycles, against the 64 allowed.
    * - outline
      - The locators stand upright in the north strip, because the router
        could not reach their pins when they were turned. The outline is 1.91
        to 1 instead of about 2.5 to 1.
+   * - sign-off
+     - The block is not signed off. The top misses setup at the slow corner
+       and the static IR limits, and the slice misses its share of the IR
+       limit. ``signoff/pending`` lists each miss with its figure, and the
+       README's table names the runs.

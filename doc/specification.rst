@@ -635,10 +635,12 @@ the engine between the rows, which keeps the strip 65 um tall. A first trial
 of the top with stand-in slices showed that the router finds no access point
 on any of the 736 signal pins of the turned locators, while upright locators
 routed with no violation (``runs/top-01.rst``). The locators therefore stand
-upright in one row of eight, 4.32 um above the slices and 4.32 um below the
-north edge. The two locators of slice ``s`` sit over it at a quarter and
-three quarters of its width with their pin edges facing each other, and the
-engine's logic for that slice lies between them. The locators stand 24 um
+upright in one row of eight. The two locators of slice ``s`` sit over it at
+a quarter and three quarters of its width with their pin edges facing each
+other. The pairs of slices 1 and 2 stand 57.5 um further out, so that the
+update engine has 200.6 um between the two middle locators. At the quarter
+points the middle locators stood 90 um apart, and the engine's logic, about
+190 um wide, lay across both columns (run top-16). The locators stand 24 um
 above the slices and 4.32 um below the north edge, and the north strip is
 195.2 um tall. The locators block M1 to M4 across their columns, so the
 channel under them carries the engine's buses along the strip on M2, M4 and
@@ -647,7 +649,11 @@ beside the engine on 4,390 tracks (run top-11). The placer chooses where the
 top's registers lie. Regions 24 um tall above each slice for that slice's
 1,288 request, response, seed and result registers raised the global route's
 demand to 326% of the tracks at the slices' north edges, and the global
-route failed (run top-14).
+route failed (run top-14). Instead, every signal net of up to 16 pins on a
+slice's or a locator's pins is weighted 8 in placement, which keeps the
+registers at those pins beside them (runs top-16 and top-17). The top is
+placed at a density of 0.50, since at 0.60 the engine packed itself against
+the channel under the locators (run top-17).
 
 .. list-table::
    :header-rows: 1
