@@ -14,6 +14,42 @@ flow_hook routed_repair
 if {![info exists ::routed_repair_done]} {
     error "final: no routed repair ran, since the hooks define none"
 }
+
+# Return the violations of a router report and the nets that they name
+proc router_violations {file} {
+    set report [open $file]
+    set text [read $report]
+    close $report
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        if {[lsearch -exact $nets $name] < 0} {
+            lappend nets $name
+        }
+    }
+    return [list [regexp -all -line {^\s*violation type} $text] $nets]
+}
+
+# Route the nets of any violation that the repair's last routing left again,
+# from scratch. In top-18 a short on M4 in the channel under the locators
+# survived two more detailed routes and stopped the extraction
+# (runs/top-18.rst).
+detailed_route -check_only -output_drc $build_dir/reports/9_repair_drc.rpt
+lassign [router_violations $build_dir/reports/9_repair_drc.rpt] violations nets
+puts "final: $violations router violations after the routed repair"
+set block [ord::get_db_block]
+for {set try 1} {$violations > 0 && $try <= 3} {incr try} {
+    global_route -start_incremental
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/reports/9_reroute_drc.rpt -droute_end_iter 64
+    lassign [router_violations $build_dir/reports/9_reroute_drc.rpt] violations nets
+    puts "final: $violations router violations after rerouting try $try"
+}
 global_connect
 check_placement -verbose
 detailed_route -check_only -output_drc $build_dir/reports/9_final_drc.rpt
