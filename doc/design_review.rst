@@ -185,7 +185,7 @@ Second review
        words in one read, so each resident costs one read. The case is still
        over 64 cycles and is listed as a miss with its figure.
      - model test ``worst``, ``+test=worst_insert`` (``insert_cycles``
-       124)
+       133)
    * - 5
      - Each engine read costs lane ``2s`` one lookup slot outside any table
        write cycle.

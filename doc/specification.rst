@@ -525,15 +525,15 @@ the netlists.
      - 0 (miss)
    * - ``lookup_rate_milli``
      - ``+test=workload``
-     - 7,823
+     - 7,850
      - recorded
    * - ``insert_cycles``, inserts without residents
      - ``+test=smoke``
-     - 32
+     - 37
      - at most 64
    * - ``insert_cycles``, worst legal insert
      - ``+test=worst_insert``
-     - 124
+     - 133
      - at most 64 (miss)
 
 Idle power
@@ -857,7 +857,9 @@ Threshold voltages
 
 Synthesis and repair may use LVT, RVT and SLVT cells. SLVT must stay at most
 35% of the cells of each final netlist, which the project's own script
-checks. The placed slice has 11.6% SLVT cells (``flow/README.rst``).
+checks. On the final netlists of top-18 the slice has 14.2% SLVT cells, the
+top's own logic 12.9% and the whole design, with four slices, 13.8%
+(``make vt-share``).
 
 Test
 ----
@@ -880,7 +882,7 @@ the placed slice (``flow/README.rst``) and the placed top
      - 1,099 or 1,100 each
    * - 32 to 34
      - the top's own ``core_clk`` registers
-     - 4,036, 4,036 and 4,037
+     - 4,824, 4,825 and 4,825
    * - 35
      - the top's ``cfg_clk`` registers
      - 1,550
