@@ -26,3 +26,4 @@ top-15,2026-12-23,fle_top,routed,-240.5,-78520.9,12.9,11101,0,
 top-16,2026-12-23,fle_top,global route (failed),-54.8,-1522.1,,26983,,
 top-17,2026-12-23,fle_top,routed,-223.3,-17848.7,13.0,2015,0,199519
 top-18,2026-12-23,fle_top,routed,-22.2,-83.8,10.2,4989,0,200164
+top-19,2026-12-23,fle_top,sign-off of top-18,-34.0,-145.0,,,0,200164

@@ -1,56 +1,138 @@
 Sign-off report excerpts
 ========================
 
-Short excerpts of the sign-off command's output on the placed layouts of
-runs slice-04 and top-09, and of its function checks on the RTL. Each block
-is copied from the command's printed result, with the per-cell tap notes
-left out.
+Short excerpts of the sign-off command's printed result for the whole runs
+of both levels. Each block is copied from the command's output, with the
+lines for the mutant survivors left out (the README names them).
 
-Early sign-off of fle_slice on the placed slice::
+fle_slice, whole run with ``--record`` on the layout of run slice-10
+(run slice-11, 28 minutes at ``-j 4``). The bench figures come from the
+top's testbench on the RTL of that time, before the top's buses gained their
+second register. The slice rebuilt from the scripts of this commit gives
+the same final DEF, byte for byte, as slice-10::
 
-    signoff 1.6d: fle_slice (block, asap7); logs in /var/cache/fle-build/signoff/early_slice
-    note: an early run on build/fle_slice/5_placed.def, with ideal clocks and no parasitics; 'signoff help early' says what it leaves out
+    signoff 1.6d: fle_slice (block, asap7); logs in /var/cache/fle-build/signoff/fle_slice
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  placement    2 of 2 items passed, 17 s
-    PASS  exceptions   3 of 3 items passed, 232 s
-    PASS  constrained  19 of 19 items passed, 232 s
-    PASS  sdc          20 of 20 items passed, 235 s
-    figures: timed_endpoints=40731 exceptions=2 excepted_endpoints=0
-    SIGNOFF PARTIAL fle_slice (not signed off): 5 passed; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, rebuilt, levels, goals, faults, record
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 27 s
+    PASS  size         2 of 2 items passed, 32 s
+            note: the design has 48441 of the 120000 cells planned
+    PASS  grid         7 of 7 items passed, 32 s
+    PASS  structure    6 of 6 items passed, 42 s
+    PASS  design       14 of 14 items passed, 77 s
+    PASS  macros       7 of 7 items passed, 87 s
+            note: fakeram7_2048x39 is not placed at this level, so its views were not compared
+    PASS  crossings    2 of 2 items passed, 91 s
+            note: mode shift only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+    PASS  equiv        6 of 6 items passed, 194 s
+            note: compared only with scan_en = 0, test_mode = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+    PASS  lvs          7 of 7 items passed, 199 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  electrical   13 of 13 items passed, 484 s
+            note: neither Liberty nor the SDC limits fanout
+    PASS  parasitics   3 of 3 items passed, 485 s
+    PASS  slack        36 of 36 items passed, 486 s
+            note: paths that touch fakeram_256x128 are estimates: the timing views are typical only
+    PASS  corners      11 of 11 items passed, 486 s
+            note: one set of RC rules serves the slow and the fast corner
+    PASS  bench        15 of 15 items passed, 735 s
+            note: tested through a level above, as fle_tb.dut.u_slice0, fle_tb.dut.u_slice1, fle_tb.dut.u_slice2, fle_tb.dut.u_slice3
+    PASS  rtl          7 of 7 items passed, 870 s
+            note: compared only with scan_en = 0, test_mode = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+            note: not a full proof: 1280 of 29180 compare points rest on 20000 random cycles (g_lane[0].u_lane.u_hash.part_q[0], g_lane[0].u_lane.u_hash.part_q[100], g_lane[0].u_lane.u_hash.part_q[101] and 1277 more)
+    PASS  routing      5 of 5 items passed, 893 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  coverage     3 of 3 items passed, 961 s
+    PASS  power        3 of 3 items passed, 1027 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: activity is counted from 3428 to 5579 ns of the run's 5891.14
+            note: the power of fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+    FAIL  ir           0 of 2 items passed, 1084 s
+            fail drop/VDD: 1.2303 % (at most 0.3), 8.61 mV at clkbuf_1_0__f_core_clk (117.18, 87.75)
+            fail drop/VSS: 1.5156 % (at most 0.3), 10.6 mV at clkbuf_2_3__f__005154_ (70.794, 103.14)
+            note: static, with ideal supplies: VDD over its 38 pin shapes on M6; VSS over its 38 pin shapes on M6
+    PASS  exceptions   3 of 3 items passed, 1382 s
+    PASS  constrained  19 of 19 items passed, 1382 s
+    PASS  clocks       10 of 10 items passed, 1382 s
+    PASS  sdc          20 of 20 items passed, 1384 s
+    PASS  gatesim      24 of 24 items passed, 1542 s
+    PASS  drc          3 of 3 items passed, 1590 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+            note: the deck ran on 80 of the die's 399 windows; --seed draws others
+            note: 55399 markers lie in 10 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 1690 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    figures: bench_latency_cycles=9 bench_write_stall_excess=224 bench_insert_cycles=32 bench_lookup_rate_milli=7823 bench_busy_start_ns=3428 bench_busy_end_ns=5579 bench_idle_start_ns=5596 bench_idle_end_ns=5891 synth_cells=48525 die_area_um2=39407 core_area_um2=37708 cell_area_um2=9184.7 wire_length_um=1.0132e+06 power_mw=181.08 period_ns=0.7407 setup_slack_ns=0.005659 hold_slack_ns=0.000978 timed_endpoints=40735 exceptions=2 excepted_endpoints=0
+    SIGNOFF FAIL fle_slice (not signed off): 26 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-Early sign-off of fle_top on the placed top::
+fle_top, whole run with ``--record`` on the layout of run top-18 (run top-19,
+``-j 6``), started at 09:01. The checks below had reported when these lines
+were copied; the DRC, LVS, mutant, fault and constraint checks were still
+running::
 
-    signoff 1.6d: fle_top (block, asap7); logs in /var/cache/fle-build/signoff/early_top
-    note: an early run on build/fle_top/5_placed.def, with ideal clocks and no parasitics; 'signoff help early' says what it leaves out
+    signoff 1.6d: fle_top (block, asap7); logs in /var/cache/fle-build/signoff/fle_top
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  placement    2 of 2 items passed, 38 s
-    PASS  exceptions   3 of 3 items passed, 528 s
-    PASS  constrained  19 of 19 items passed, 529 s
-            note: timed by set_max_delay alone, with no port budget: cfg_rst_n, core_rst_n
-    PASS  sdc          23 of 23 items passed, 535 s
-    figures: timed_endpoints=67410 exceptions=12 excepted_endpoints=1808 max_delays_ns=2.7407
-    SIGNOFF PARTIAL fle_top (not signed off): 5 passed; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, rebuilt, levels, goals, faults, record
-
-Function checks of fle_top on the RTL::
-
-    signoff 1.6d: fle_top (block, asap7); logs in /var/cache/fle-build/signoff/top_bench
-    PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 20 s
-    PASS  bench        16 of 16 items passed, 85 s
-    figures: bench_latency_cycles=8 bench_write_stall_excess=224 bench_insert_cycles=32 bench_lookup_rate_milli=7823 bench_busy_start_ns=3428 bench_busy_end_ns=5579 bench_idle_start_ns=5596 bench_idle_end_ns=5891
-    SIGNOFF PARTIAL fle_top (not signed off): 3 passed; not run: coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
-
-Mutant check of fle_top on the RTL with the planted-fault BIST run and the
-directed checks for the earlier survivors. Both bars passed; the one failed
-item is the pending row for the earlier miss, which nothing failed under any
-more and which was then removed. The survivors' lines are left out here; the
-README names them::
-
-    signoff 1.6d: fle_top (block, asap7); logs in build/signoff/mut
-    N/A   lock         there is no ../shared/lock, so nothing was compared
-    PASS  design       14 of 14 items passed, 12 s
-    PASS  bench        16 of 16 items passed, 98 s
-    FAIL  mutants      2 of 3 items passed, 1042 s
-            fail pending/all: nothing fails under the pending row fle_top:mutants:all: remove the row
-    figures: bench_latency_cycles=8 bench_write_stall_excess=224 bench_insert_cycles=32 bench_lookup_rate_milli=7823 bench_busy_start_ns=3428 bench_busy_end_ns=5579 bench_idle_start_ns=5596 bench_idle_end_ns=5891
-    SIGNOFF FAIL fle_top (not signed off): 2 passed; failed: mutants; not applicable: lock; not run: coverage, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 38 s
+            note: cells inside fle_slice are not counted
+    PASS  design       14 of 14 items passed, 40 s
+    PASS  structure    7 of 7 items passed, 49 s
+            note: constant outputs that are listed: 8
+    N/A   antenna      the kit has no antenna rules
+    PASS  crossings    7 of 7 items passed, 178 s
+            note: mode shift only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+    PASS  placement    4 of 4 items passed, 190 s
+    PASS  bench        16 of 16 items passed, 207 s
+    PASS  equiv        6 of 6 items passed, 209 s
+            note: compared only with scan_en = 0, test_mode = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 31 more
+    PASS  coverage     3 of 3 items passed, 227 s
+    PASS  gatesim      24 of 24 items passed, 776 s
+    PASS  rtl          7 of 7 items passed, 853 s
+            note: compared only with scan_en = 0, test_mode = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 31 more
+            note: not a full proof: 641 of 54491 compare points rest on 20000 random cycles (u_engine.moved_q[1], u_engine.u_hash.part_q[0], u_engine.u_hash.part_q[100] and 638 more)
+    PASS  grid         7 of 7 items passed, 908 s
+    PASS  power        4 of 4 items passed, 949 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: activity is counted from 3714 to 6243 ns of the run's 6554.92
+            note: each fle_slice counts with the 181.1 mW of its own run
+            note: the power of fakeram7_2048x39 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+    FAIL  electrical   6 of 13 items passed, 1170 s
+            fail slew/func/SS: 151 pins over; worst max_length25820/A 0.5483 ns (at most 0.32), _071085_/A 0.5387 ns (at most 0.32)
+            fail slew/func/TT: 80 pins over; worst u_engine.seed_out_q[1][3]$_DFF_P_/D 0.4937 ns (at most 0.32), _071085_/A 0.4846 ns (at most 0.32)
+            fail slew/func/FF: 52 pins over; worst u_engine.seed_out_q[1][3]$_DFF_P_/D 0.4855 ns (at most 0.32), _071085_/A 0.4597 ns (at most 0.32)
+            fail slew/shift/SS: 151 pins over; worst max_length25820/A 0.5483 ns (at most 0.32), _071085_/A 0.5387 ns (at most 0.32)
+            fail slew/shift/TT: 80 pins over; worst u_engine.seed_out_q[1][3]$_DFF_P_/D 0.4937 ns (at most 0.32), _071085_/A 0.4846 ns (at most 0.32)
+            fail slew/shift/FF: 52 pins over; worst u_engine.seed_out_q[1][3]$_DFF_P_/D 0.4855 ns (at most 0.32), _071085_/A 0.4597 ns (at most 0.32)
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[32]
+            note: neither Liberty nor the SDC limits fanout
+    PASS  parasitics   3 of 3 items passed, 1172 s
+    FAIL  slack        32 of 36 items passed, 1174 s
+            fail setup/func/SS: -0.033969 ns (at least 0), key_valid[3] to u_slice1/key_valid[1]; 8 of 38077 endpoints miss, by 0.145 ns in all
+            fail hold/shift/SS: -0.070251 ns (at least 0), scan_in[32] to upd_rsp_ptr_q[0][101]$_DFF_P_/SI; 1 of 38087 endpoints miss, by 0.07025 ns in all
+            fail hold/shift/TT: -0.052568 ns (at least 0), scan_in[32] to upd_rsp_ptr_q[0][101]$_DFF_P_/SI; 1 of 38087 endpoints miss, by 0.05257 ns in all
+            fail hold/shift/FF: -0.043813 ns (at least 0), scan_in[32] to upd_rsp_ptr_q[0][101]$_DFF_P_/SI; 1 of 38087 endpoints miss, by 0.04381 ns in all
+            note: paths that touch fakeram7_2048x39 are estimates: the timing views are typical only
+            note: timed by the project's Liberty views as given, not flat: fle_slice
+            note: the worst paths are in /var/cache/fle-build/signoff/fle_top/timing/MODE/CORNER/setup.rpt and hold.rpt
+    PASS  corners      11 of 11 items passed, 1174 s
+            note: one set of RC rules serves the slow and the fast corner
+    PASS  macros       11 of 11 items passed, 1800 s
+            note: fakeram_256x128 is not placed at this level, so its views were not compared
+    FAIL  ir           0 of 2 items passed, 2084 s
+            fail drop/VDD: 6.7107 % (at most 2.1), 47 mV at u_slice0 (96.201, 111.603)
+            fail drop/VSS: 6.8261 % (at most 2.1), 47.8 mV at u_slice1 (296.217, 111.219)
+            note: static, with ideal supplies: VDD at the 320 points of power.sources; VSS at the 320 points of power.sources
