@@ -75,9 +75,10 @@ the same final DEF, byte for byte, as slice-10::
     SIGNOFF FAIL fle_slice (not signed off): 26 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 fle_top, whole run with ``--record`` on the layout of run top-18 (run top-19,
-``-j 6``), started at 09:01. The checks below had reported when these lines
-were copied; the DRC, LVS, mutant, fault and constraint checks were still
-running::
+``-j 6``), started at 09:01. The checks below had reported by 10:21, when
+these lines were copied and the work was handed in; the DRC, LVS, routing,
+levels, goals, fault and record checks were still running, so their results
+and the top's row in ``runs/signoff.csv`` are not here::
 
     signoff 1.6d: fle_top (block, asap7); logs in /var/cache/fle-build/signoff/fle_top
     PASS  lock         2 of 2 items passed, 0 s
@@ -136,3 +137,11 @@ running::
             fail drop/VDD: 6.7107 % (at most 2.1), 47 mV at u_slice0 (96.201, 111.603)
             fail drop/VSS: 6.8261 % (at most 2.1), 47.8 mV at u_slice1 (296.217, 111.219)
             note: static, with ideal supplies: VDD at the 320 points of power.sources; VSS at the 320 points of power.sources
+    PASS  mutants      2 of 2 items passed, 3529 s
+    PASS  exceptions   3 of 3 items passed, 4643 s
+    FAIL  clocks       14 of 16 items passed, 4643 s
+            fail slew/func/TT: 64.728 ps (at most 60), u_locator.wdata_q[3][76]$_DFFE_PP_/CLK; 24 of 16024 pins over
+            fail slew/shift/TT: 64.728 ps (at most 60), u_locator.wdata_q[3][76]$_DFFE_PP_/CLK; 24 of 16024 pins over
+    PASS  constrained  19 of 19 items passed, 4643 s
+            note: timed by set_max_delay alone, with no port budget: cfg_rst_n, core_rst_n
+    PASS  sdc          23 of 23 items passed, 4645 s
