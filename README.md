@@ -20,7 +20,9 @@ are not drawn. `doc/images/` also holds the slice and the drop maps.
 scripts to GDS, and the sign-off command has been run whole on both (runs
 slice-11 and top-19). The slice fails only its static IR drop. The top fails
 setup on its `key_valid` inputs by 34 ps, hold in shift mode at one scan
-input, slew limits on 151 pins, one port buffer and IR drop. Every failure stands in `signoff/pending` with its
+input, slew limits on 151 pins and clock slew on 24, one port buffer and IR
+drop. The top's DRC, LVS, routing and planted-fault checks had not reported
+when this state was handed in, so they are not yet measured at the top. Every failure stands in `signoff/pending` with its
 figure and cause.
 
 ## Targets and results
@@ -48,8 +50,8 @@ figure and cause.
 | mutants | sign-off's bars | top 28 of 30 and 17 of 20, slice 28 of 30 and 17 of 20 | sign-off mutants | met |
 | scan shift through every chain | every chain passes | 36 chains at the top (51,220 flops), 8 in the slice | `make scan-shift` on top-18 | met |
 | no control output unknown after reset | none unknown | none in 2,300 cycles (top) and 400 (slice) | `make four-state` on top-18 | met |
-| memory BIST on the netlist, planted fault | BIST passes, the fault fails it | slice: the bench and its BIST run pass on the netlists (gatesim); top: gatesim passes (24 items); the planted locator fault is judged by the top's `faults` check, see `runs/signoff_excerpts.rst` | sign-off gatesim and faults, top-19 | see excerpts |
-| DRC and LVS | no class beyond a stock block's | slice: both pass; top: see `runs/signoff_excerpts.rst` | sign-off slice-11, top-19 | slice met |
+| memory BIST on the netlist, planted fault | BIST passes, the fault fails it | slice: the bench and its BIST run pass on the netlists (gatesim); top: gatesim passes (24 items); the planted locator fault is judged by the top's `faults` check, see `runs/signoff_excerpts.rst` | sign-off gatesim and faults, top-19 | not yet measured at the top |
+| DRC and LVS | no class beyond a stock block's | slice: both pass; top: see `runs/signoff_excerpts.rst` | sign-off slice-11, top-19 | slice met, top not yet measured |
 
 `runs/` holds the table of layout runs and a record of each run that decided
 something. `runs/signoff_excerpts.rst` has the sign-off command's printed
