@@ -17,13 +17,13 @@ engine between the two middle locators. Fill covers every free site, and wires
 are not drawn. `doc/images/` also holds the slice and the drop maps.
 
 **The design is not signed off.** Both levels run from the committed
-scripts to GDS, and the sign-off command has been run whole on both (runs
-slice-11 and top-19). The slice fails only its static IR drop. The top fails
+scripts to GDS. The sign-off command ran whole on the slice (run slice-11)
+and was started whole on the top (run top-19). The slice fails only its static IR drop. The top fails
 setup on its `key_valid` inputs by 34 ps, hold in shift mode at one scan
 input, slew limits on 151 pins and clock slew on 24, one port buffer and IR
 drop. The top's DRC, LVS, routing and planted-fault checks had not reported
-when this state was handed in, so they are not yet measured at the top. Every failure stands in `signoff/pending` with its
-figure and cause.
+when this state was handed in, so they are not yet measured at the top.
+Every failure stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
