@@ -1,7 +1,7 @@
 Sign-off report excerpts
 ========================
 
-Short excerpts of the sign-off command's printed result for the whole runs
+Short excerpts of the sign-off command's printed result for the runs
 of both levels. Each block is copied from the command's output, with the
 lines for the mutant survivors left out (the README names them).
 
