@@ -50,7 +50,11 @@ proc tree_nets {root} {
     return $nets
 }
 
-# Hang each of those macros on the leaf net of the nearest register of its clock
+# Hang each of those macros beside the leaf of the nearest register of its
+# clock, on a buffer of its own fed like that leaf's buffer. Hung on the leaf
+# net itself, the macros' load took 24 clock pins of those leaves over the
+# clock slew limit (run top-19).
+set macro_buffers 0
 foreach {inst clock_net} $leaf_macros {
     set nets [tree_nets $clock_net]
     set pin [$inst findITerm $::cts(macro_clock_pin)]
@@ -76,9 +80,52 @@ foreach {inst clock_net} $leaf_macros {
     if {$best_net eq "NULL"} {
         error "cts: no register leaf for [$inst getName]"
     }
-    $pin connect $best_net
-    puts [format "cts: [$inst getName] clocked from [$best_net getName], %.1f um from its nearest register" \
+    set driver NULL
+    foreach iterm [$best_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL"} {
+        error "cts: leaf [$best_net getName] has no driver"
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] macro_clock_buffer_$macro_buffers]
+    set buffer_net [odb::dbNet_create $block macro_clock_net_$macro_buffers]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $buffer_net
+    $pin connect $buffer_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr macro_buffers
+    puts [format "cts: [$inst getName] clocked beside [$best_net getName] by [$buffer getName], %.1f um from its nearest register" \
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Clock the blocks that the level names later than the tree builder placed
+# them, through a chain of buffers at each one's clock pin. A slice captures
+# key_valid on its early branch, so with its pin where the tree builder put it
+# key_valid missed setup by 34 ps while key_ready kept about 37 ps (run top-19).
+if {[info exists ::cts(block_clock_delay)]} {
+    foreach name $::design(slice_instances) {
+        set pin [[$block findInst $name] findITerm $::cts(block_clock_pin)]
+        lassign [$pin getAvgXY] found x y
+        set step 0
+        foreach cell $::cts(block_clock_delay) {
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_clock_delay_$step]
+            set delayed_net [odb::dbNet_create $block ${name}_clock_delay_net_$step]
+            $delayed_net setSigType CLOCK
+            set clock_net [$pin getNet]
+            $pin disconnect
+            [$buffer findITerm A] connect $clock_net
+            [$buffer findITerm Y] connect $delayed_net
+            $pin connect $delayed_net
+            $buffer setLocation $x [expr {$y - round($::cts(block_clock_delay_offset) * [$block getDbUnitsPerMicron])}]
+            $buffer setPlacementStatus PLACED
+            incr step
+        }
+        puts "cts: $name clocked through $step delay buffers"
+    }
 }
 
 # Time the built tree, then repair setup at the slow corner and hold at both
@@ -88,6 +135,22 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::cts(hold_margin)
+
+# Repair hold in shift mode too, where the scan inputs and the chains' hops
+# are timed. The functional constraints hold them off by case analysis, which
+# left scan_in[32] 70 ps short of hold in shift mode at sign-off (run top-19).
+# Hold does not depend on the period, so the functional clocks stand, and
+# the margin is the functional one.
+if {[info exists ::route(shift_hold_repair)] && $::route(shift_hold_repair)} {
+    set test_ports [get_ports {scan_en test_mode}]
+    unset_case_analysis $test_ports
+    unset_case_analysis [get_ports {scan_in[*]}]
+    set_case_analysis 1 $test_ports
+    repair_timing -hold -hold_margin $::cts(hold_margin)
+    unset_case_analysis $test_ports
+    set_case_analysis 0 $test_ports
+    set_case_analysis 0 [get_ports {scan_in[*]}]
+}
 detailed_placement
 check_placement -verbose
 

@@ -18,6 +18,22 @@ global_route -congestion_report_file $build_dir/reports/7_congestion.rpt -verbos
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::route(hold_margin)
+
+# Repair hold in shift mode too, where the scan inputs and the chains' hops
+# are timed. The functional constraints hold them off by case analysis, which
+# left scan_in[32] 70 ps short of hold in shift mode at sign-off (run top-19).
+# Hold does not depend on the period, so the functional clocks stand, and
+# the margin is the functional one.
+if {[info exists ::route(shift_hold_repair)] && $::route(shift_hold_repair)} {
+    set test_ports [get_ports {scan_en test_mode}]
+    unset_case_analysis $test_ports
+    unset_case_analysis [get_ports {scan_in[*]}]
+    set_case_analysis 1 $test_ports
+    repair_timing -hold -hold_margin $::route(hold_margin)
+    unset_case_analysis $test_ports
+    set_case_analysis 0 $test_ports
+    set_case_analysis 0 [get_ports {scan_in[*]}]
+}
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_final.rpt

@@ -21,9 +21,12 @@ slice-08,2026-12-23,fle_slice,sign-off of slice-07,16.4,0.0,1.0,,0,32016
 slice-09,2026-12-23,fle_slice,detailed route (stopped),0.9,,0.7,21819,4959,
 slice-10,2026-12-23,fle_slice,routed,6.2,0.0,2.2,10718,0,32012
 slice-11,2026-12-23,fle_slice,sign-off of slice-10,5.7,0.0,1.0,,0,32012
+slice-12,2026-12-23,fle_slice,sign-off of slice-10,5.7,0.0,1.0,,0,32012
 top-14,2026-12-23,fle_top,global route,-121.2,-32883.3,2.6,22565,,
 top-15,2026-12-23,fle_top,routed,-240.5,-78520.9,12.9,11101,0,
 top-16,2026-12-23,fle_top,global route (failed),-54.8,-1522.1,,26983,,
 top-17,2026-12-23,fle_top,routed,-223.3,-17848.7,13.0,2015,0,199519
 top-18,2026-12-23,fle_top,routed,-22.2,-83.8,10.2,4989,0,200164
 top-19,2026-12-23,fle_top,sign-off of top-18,-34.0,-145.0,,,0,200164
+top-20a,2026-12-23,fle_top,global route (stopped),-376.0,-40095.7,,,,
+top-20,2026-12-23,fle_top,routed,-11.2,-28.4,12.5,4589,0,200601

@@ -1,11 +1,11 @@
 name,figure,value
-fle_slice,bench_busy_end_ns,5579
-fle_slice,bench_busy_start_ns,3428
-fle_slice,bench_idle_end_ns,5891
-fle_slice,bench_idle_start_ns,5596
-fle_slice,bench_insert_cycles,32
+fle_slice,bench_busy_end_ns,6243
+fle_slice,bench_busy_start_ns,3714
+fle_slice,bench_idle_end_ns,6554
+fle_slice,bench_idle_start_ns,6259
+fle_slice,bench_insert_cycles,37
 fle_slice,bench_latency_cycles,9
-fle_slice,bench_lookup_rate_milli,7823
+fle_slice,bench_lookup_rate_milli,7850
 fle_slice,bench_write_stall_excess,224
 fle_slice,cell_area_um2,9184.66
 fle_slice,core_area_um2,37708
@@ -14,7 +14,7 @@ fle_slice,excepted_endpoints,0
 fle_slice,exceptions,2
 fle_slice,hold_slack_ns,0.000978
 fle_slice,period_ns,0.7407
-fle_slice,power_mw,181.083
+fle_slice,power_mw,181.136
 fle_slice,setup_slack_ns,0.005659
 fle_slice,synth_cells,48525
 fle_slice,timed_endpoints,40735

@@ -22,16 +22,40 @@ run() {
   fi
 }
 
-# Sign-off function checks on the RTL, one level at a time
-step "lock, design, bench, coverage and mutants of fle_top"
-run signoff-top signoff run signoff/fle_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_fle_top
+# Run a check with its output and result kept, for a chain in the background
+keep() {
+  local name=$1
+  shift
+  "$@" > "build/ci/$name.log" 2>&1
+  echo $? > "build/ci/$name.rc"
+}
 
-step "lock, design, bench and coverage of fle_slice"
-run signoff-slice signoff run signoff/fle_slice.toml --only lock,design,bench,coverage -j "$jobs" --out build/signoff/ci_fle_slice
+# Wait for a kept check, then show its output and result
+collect() {
+  local name=$1
+  while [ ! -f "build/ci/$name.rc" ]; do
+    sleep 10
+  done
+  step "$name (ran beside the layout flow)"
+  cat "build/ci/$name.log"
+  if [ "$(cat "build/ci/$name.rc")" = 0 ]; then
+    echo "ci: $name passed"
+  else
+    echo "ci: $name FAILED"
+    failed+=("$name")
+  fi
+}
 
-# Reference model
-step "reference model tests"
-run model make --no-print-directory model-tests
+# Sign-off function checks on the RTL, one level at a time, and the reference
+# model run beside the layout flow, on cores of their own
+rm -rf build/ci
+mkdir -p build/ci
+step "function checks started beside the layout flow"
+(
+  keep signoff-top signoff run signoff/fle_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_fle_top
+  keep signoff-slice signoff run signoff/fle_slice.toml --only lock,design,bench,coverage -j "$jobs" --out build/signoff/ci_fle_slice
+  keep model make --no-print-directory model-tests
+) &
 
 # Layout at full size to GDS
 step "layout flow of both levels"
@@ -60,6 +84,10 @@ run early-slice signoff run signoff/fle_slice.toml --early build/fle_slice/5_pla
 
 step "early sign-off of fle_top"
 run early-top signoff run signoff/fle_top.toml --early build/fle_top/5_placed.def -j "$jobs" --out build/signoff/ci_early_fle_top
+
+collect signoff-top
+collect signoff-slice
+collect model
 
 echo
 if [ ${#failed[@]} -eq 0 ]; then

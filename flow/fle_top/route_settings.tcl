@@ -12,6 +12,13 @@ set ::cts(max_skew) 30
 # their read data (runs/top-15.rst). They hang on the registers' leaf nets instead.
 set ::cts(leaf_macros) {fakeram7_2048x39}
 set ::cts(macro_clock_pin) clk
+
+# Two buffers of about 17 ps each at SS ahead of each slice's clock pin, which
+# the south strip under the slice takes (see flow/cts.tcl)
+set ::cts(block_clock_delay) {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set ::cts(block_clock_pin) core_clk
+set ::cts(block_clock_delay_offset) 2.0
+
 set ::cts(hold_margin) 15
 
 # Routing
@@ -19,6 +26,9 @@ set ::cts(hold_margin) 15
 # with no violation, so the top keeps 0.15 of each layer free
 set ::route(adjustments) {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set ::route(fill_cells) {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+
+# Repair hold in shift mode as well, at the clock tree and the global route
+set ::route(shift_hold_repair) 1
 
 # Repair hold on the global route's wires to 5 ps and leave the rest of the
 # margin to the routed repair. At 15 ps, 4,496 hold buffers for 389 ends

@@ -62,3 +62,24 @@ foreach {clock chains} [list core_clk $::scan(core_chains) cfg_clk $::scan(cfg_c
         stitch_chain $chain $index
     }
 }
+
+# Put a buffer behind each of these chains' scan inputs. The functional SDC
+# holds the scan inputs by case analysis, so the port buffering that follows
+# passes over them, and scan_in[32] reached its first flop bare (run top-19).
+set buffer_master [[ord::get_db] findMaster BUFx3_ASAP7_75t_SL]
+foreach index [concat $::scan(core_chains) $::scan(cfg_chains)] {
+    set bterm [$block findBTerm scan_in\[$index\]]
+    set port_net [$bterm getNet]
+    set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$index]
+    set chain_net [odb::dbNet_create $block scan_in_buffered_$index]
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $chain_net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $chain_net
+    lassign [$bterm getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "scan_stitch: scan_in\[$index\] buffered by [$buffer getName]"
+}
