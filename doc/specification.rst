@@ -857,8 +857,8 @@ Threshold voltages
 
 Synthesis and repair may use LVT, RVT and SLVT cells. SLVT must stay at most
 35% of the cells of each final netlist, which the project's own script
-checks. On the final netlists of top-18 the slice has 14.2% SLVT cells, the
-top's own logic 12.9% and the whole design, with four slices, 13.8%
+checks. On the final netlists of top-20 the slice has 14.2% SLVT cells, the
+top's own logic 14.9% and the whole design, with four slices, 14.4%
 (``make vt-share``).
 
 Test

@@ -30,3 +30,6 @@ top-18,2026-12-23,fle_top,routed,-22.2,-83.8,10.2,4989,0,200164
 top-19,2026-12-23,fle_top,sign-off of top-18,-34.0,-145.0,,,0,200164
 top-20a,2026-12-23,fle_top,global route (stopped),-376.0,-40095.7,,,,
 top-20,2026-12-23,fle_top,routed,-11.2,-28.4,12.5,4589,0,200601
+top-21,2026-12-23,fle_top,sign-off of top-20,-35.0,-540.4,,,0,200601
+top-22,2026-12-23,fle_top,routed,-22.0,-72.8,10.4,4385,0,200731
+top-23,2026-12-23,fle_top,"sign-off of top-22 (slack, electrical, clocks)",-85.1,-1649.0,,,0,200731

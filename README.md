@@ -11,47 +11,47 @@ It is built in ASAP7 for 1.35 GHz at the SS corner (0.63 V, 100 C).
 
 ![fle_top after routing](doc/images/fle_top_layout.png)
 
-The picture shows `fle_top` after routing (run top-18): the four slices along
+The picture shows `fle_top` after routing (run top-20): the four slices along
 the south edge, the eight locators standing in the north strip, and the update
 engine between the two middle locators. Fill covers every free site, and wires
 are not drawn. `doc/images/` also holds the slice and the drop maps.
 
 **The design is not signed off.** Both levels run from the committed
-scripts to GDS. The sign-off command ran whole on the slice (run slice-11)
-and was started whole on the top (run top-19). The slice fails only its static IR drop. The top fails
-setup on its `key_valid` inputs by 34 ps, hold in shift mode at one scan
-input, slew limits on 151 pins and clock slew on 24, one port buffer and IR
-drop. The top's DRC, LVS, routing and planted-fault checks had not reported
-when this state was handed in, so they are not yet measured at the top.
-Every failure stands in `signoff/pending` with its figure and cause.
+scripts to GDS, and the sign-off command has run whole on both: the slice in
+run slice-12 (OPEN, only its static IR drop misses and is listed) and the
+top in run top-21 (FAIL). The top misses setup on the slices' key inputs by
+35 ps, the port skew of its result registers, slew limits on 243 pins, the
+M9 maximum width in its power grid and its IR drop share. Its LVS, routing,
+planted-fault, BIST and function checks pass. Every failure stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 | target | limit | result | run | state |
 |---|---|---|---|---|
-| core clock at SS, slice (extracted, 5% OCV, uncertainty) | setup and hold slack at least 0 | setup +5.7 ps, hold +1.0 ps | sign-off slice-11 | met |
-| core clock at SS, top | setup and hold slack at least 0 | setup -22.2 ps (10 ends: the four slices' `key_valid`, and two engine paths), hold +10.2 ps | top-18 (flow) | missed |
-| core clock, top, sign-off | setup and hold slack at least 0 | setup -34.0 ps at SS on 8 `key_valid` ends; hold in shift mode -70.3 ps (SS) to -43.8 ps (FF) at `scan_in[32]`; every other timing item passes | sign-off top-19 | missed |
-| flat timing across both levels (own script) | slack at least 0, both modes, SS and FF | func SS setup -12.7 ps, func FF pass (hold +2.2 ps), shift hold -91.6 ps (SS) and -57.6 ps (FF) on the top's `scan_in` ports | `make flat-timing` on top-18 | missed |
+| core clock at SS, slice (extracted, 5% OCV, uncertainty) | setup and hold slack at least 0 | setup +5.7 ps, hold +1.0 ps | sign-off slice-12 | met |
+| core clock at SS, top | setup and hold slack at least 0 | setup -11.2 ps (the four `key_ready` outputs), hold +12.5 ps; the flow takes its port budgets' reference register before parasitics are loaded, so these differ from the sign-off's (`runs/top-22.rst`) | top-20 (flow) | missed |
+| core clock, top, sign-off | setup and hold slack at least 0 | setup -35.0 ps at SS on 82 ends, the slices' `key_valid`, `key_flow` and `key_tag` inputs; every hold item passes, shift mode included | sign-off top-21 | missed |
+| flat timing across both levels (own script) | slack at least 0, both modes, SS and FF | func SS setup -24.5 ps at the slices' `key_valid` leaf gates; hold -5.2 ps at FF in both modes at `res_flow_id[70]`; shift SS passes | `make flat-timing` on top-20 | missed |
 | latency, key accepted to result | at most 9 cycles | 9 in every bench run | testbench, sign-off bench | met |
 | lookups per cycle, less one per table write | write-stall excess 0 | 224 in the workload run | `+test=workload` | missed |
 | sustained lookup rate | recorded | 7.850 keys per cycle | `+test=workload` | recorded |
 | insertion with all migrations | at most 64 cycles | 37 without residents, 133 for 16 movers | `+test=worst_insert` | missed |
 | flows per slice | 2,048 | median 255 before the first refusal with cleared counters; 2,048 of 2,048 after a PRESET rebuild | model tests `fill`, `preset` | missed without PRESET |
-| SLVT share of cells | at most 35% | 13.8% of the design (slice 14.2%, top's own logic 12.9%) | `make vt-share` on top-18 | met |
-| idle standard-cell power | at most 15% of full load | 16.77% (38.3 of 228.4 mW at SS) | `make power-ratio` on top-18 | missed |
-| static IR drop, slice share (estimate) | 0.3% at peak | VDD 1.230%, VSS 1.516% | sign-off slice-11 | missed |
-| static IR drop, top share (estimate) | 2.1% at peak | VDD 6.711%, VSS 6.826% at the slices' supply pins as the sign-off places them; 2.49% at the key-lane buffers of the south strip | sign-off top-19 | missed |
-| outline | about 2.5 to 1 | 792.45 x 415.53 um, 1.91 to 1 | top-18 | missed |
-| utilization, keep-outs | 62% at the start | slice 78.6% of the free area at the end, top 11.1%; no cell in a macro halo | `make layout-figures` on top-18 | recorded |
-| clock skew and insertion delay | max skew 60 ps (slice), 30 ps (top) | slice 60.0 ps, 341 to 393 ps; top registers 203 to 635 ps with the slices' pins | `make layout-figures` on top-18 | recorded |
-| equivalence of the final netlists with the RTL | proved | both levels proved | `make equivalence` on top-18, sign-off equiv | met |
-| coverage | 90% of lines and branches | top 99.8% and 99.1%, slice 100% and 100% | sign-off coverage | met |
-| mutants | sign-off's bars | top 28 of 30 and 17 of 20, slice 28 of 30 and 17 of 20 | sign-off mutants | met |
-| scan shift through every chain | every chain passes | 36 chains at the top (51,220 flops), 8 in the slice | `make scan-shift` on top-18 | met |
-| no control output unknown after reset | none unknown | none in 2,300 cycles (top) and 400 (slice) | `make four-state` on top-18 | met |
-| memory BIST on the netlist, planted fault | BIST passes, the fault fails it | slice: the bench and its BIST run pass on the netlists (gatesim); top: gatesim passes (24 items); the planted locator fault is judged by the top's `faults` check, see `runs/signoff_excerpts.rst` | sign-off gatesim and faults, top-19 | not yet measured at the top |
-| DRC and LVS | no class beyond a stock block's | slice: both pass; top: see `runs/signoff_excerpts.rst` | sign-off slice-11, top-19 | slice met, top not yet measured |
+| SLVT share of cells | at most 35% | 14.4% of the design (slice 14.2%, top's own logic 14.9%) | `make vt-share` on top-20 | met |
+| idle standard-cell power | at most 15% of full load | 16.76% (38.6 of 230.6 mW at SS) | `make power-ratio` on top-20 | missed |
+| static IR drop, slice share (estimate) | 0.3% at peak | VDD 1.230%, VSS 1.517% | sign-off slice-12 | missed |
+| static IR drop, top share (estimate) | 2.1% at peak | VDD 6.718%, VSS 6.833% at the slices' supply nodes as the sign-off places them; away from the slices 2.55% (VDD) and 2.88% (VSS) in the south strip | sign-off top-21 | missed |
+| outline | about 2.5 to 1 | 792.45 x 415.53 um, 1.91 to 1 | top-20 | missed |
+| utilization, keep-outs | 62% at the start | slice 78.6% of the free area at the end, top 11.4%; no cell in a macro halo | `make layout-figures` on top-20 | recorded |
+| clock skew and insertion delay | max skew 60 ps (slice), 30 ps (top) | slice 60.0 ps, 341 to 393 ps; top `core_clk` pins 258 to 687 ps with the slices' pins (mean 651 ps); the sign-off's port skew at the top is 45.4 ps against 37.0 ps | `make layout-figures` on top-20, sign-off top-21 | recorded, port skew missed |
+| equivalence of the final netlists with the RTL | proved | both levels proved | `make equivalence` on top-20, sign-off equiv | met |
+| coverage | 90% of lines and branches | top 99.8% and 99.1%, slice 100% and 100% | sign-off slice-12, top-21 | met |
+| mutants | sign-off's bars | top 28 of 30 and 17 of 20, slice 28 of 30 and 17 of 20 | sign-off slice-12, top-21 | met |
+| scan shift through every chain | every chain passes | 36 chains at the top (51,220 flops), 8 in the slice | `make scan-shift` on top-20 | met |
+| no control output unknown after reset | none unknown | none in 2,300 cycles (top) and 400 (slice) | `make four-state` on top-20 | met |
+| memory BIST on the netlist, planted fault | BIST passes, the fault fails it | the bench and its BIST run pass on the netlists of both levels (gatesim); the planted locator fault makes the top's bench fail (faults) | sign-off slice-12, top-21 | met |
+| DRC and LVS | no class beyond a stock block's | slice: both pass; top: LVS passes, DRC has 32 markers of the M9 maximum width (2 um) on the grid's 5.6 um straps | sign-off slice-12, top-21 | slice met, top missed |
 
 `runs/` holds the table of layout runs and a record of each run that decided
 something. `runs/signoff_excerpts.rst` has the sign-off command's printed
@@ -76,34 +76,49 @@ Both levels have been through the whole sign-off run (`runs/signoff_excerpts.rst
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's setup timing: the slices' `key_valid` inputs miss by 20 to 28 ps,
-  because the slice captures them on its early clock branch while the top
-  counts its budget from its own registers' mean arrival (`runs/top-18.rst`);
-- the top's hold in shift mode on its `scan_in` ports (flat timing), since the
-  top's flow holds `scan_en` at 0 and so repairs no shift path;
-- the IR drop of both levels, the idle power ratio, write-stall excess, the
-  worst insertion time, the capacity without PRESET, and the outline ratio, as
-  in the table.
+- the top's setup at the slices' key inputs. The slice captures `key_valid`,
+  `key_flow` and `key_tag` on its early clock branch and launches
+  `key_ready` from behind its root gate, so at the slice's pins the two
+  300 ps handshake budgets leave about nothing between them, and no placement
+  of the slices' clock in the top meets both (`runs/top-20.rst`,
+  `runs/top-22.rst`). The slice has to launch `key_ready` earlier or capture
+  its keys later;
+- the flow's port budgets: the flow picks the reference register at the mean
+  clock arrival before any parasitics are loaded, up to 130 ps earlier than
+  the sign-off's, so its repair and its reports at the ports disagree with
+  the sign-off (`runs/top-22.rst`);
+- the top's M9 straps of 5.6 um, against a maximum width of 2 um;
+- the port skew of the top's result registers, 243 slew misses at the top,
+  the IR drop of both levels, the idle power ratio, write-stall excess, the
+  worst insertion time, the capacity without PRESET, and the outline ratio,
+  as in the table.
 
 Known weaknesses, not yet covered by a failing check:
 
-- hold repair at the top's global route inserted 14,208 buffers, most on the
-  slices' answer paths, whose top registers are clocked about 330 ps after the
-  slices' clock pins (`runs/top-18.rst`);
+- hold repair at the top's global route inserted 16,599 buffers for 1,799
+  ends, most on the slices' answer paths, whose top registers are clocked
+  about 330 ps after the slices' clock pins (`runs/top-18.rst`,
+  `runs/top-20.rst`);
+- the two buffers at each slice's clock pin (top-20) are kept in the layout
+  that was signed off, although top-21 showed that they gained little at
+  sign-off; the layout without them (top-22) read worse there;
 - the slice's hold margin at sign-off is +1.0 ps, inside the 8 ps hold
   uncertainty but with no margin of its own;
 - the slice's scan chains start and end at its south-edge pins beside the
   clock, so each chain runs from the middle of the south edge to its band and
   back;
-- flat timing reads one extraction for both corners;
+- flat timing reads one extraction for both corners, and counts the port
+  budgets from the mean over the registers of both levels, which is later
+  than the sign-off's mean over the top's own registers;
 - the mutant survivors at the top (a constant index of `upd_rsp_fail_q` in the
   OR of the answers, a raised-counter compare in slice 1's agent, the reset
   bridge's acknowledge term, a slice-select bit of the engine's locator start,
   and an SRAM wrapper's march select) and in the slice (the agent's BIST term
   of `march_pending`, its `read_f` busy term, the march unit's start, and two
   terms of the root gate's busy flag) have no test that catches them yet;
-- the slice's IR maps show the drop in the logic channels between its SRAM
-  columns and in the south hash strip.
+- the sign-off's IR analysis draws each slice's current at one node at the
+  slice's centre, fed along the slice's M6 pin stripes, which is where the
+  top's worst drop lies; the drop maps show it.
 
 ## What you need
 
