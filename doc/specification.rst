@@ -185,12 +185,12 @@ What each reset does:
        reset by ``cfg_rst_n`` only.
    * - ``cfg_rst_n`` alone
      - The decoder drops any partly received packet and ``cfg_out`` drops its
-       beat. Both FIFOs are emptied. Every command that the engine has
-       already taken, up to three, runs to its end, because the oldest may be
-       part way through a commit and the others have reads and a scan out.
-       Each held command carries its own discard mark, and all their
-       responses are dropped. Tables, locators and seeds keep their contents
-       and the lanes keep running.
+       beat. Both FIFOs are emptied. The RTL's engine holds at most one
+       command. If it has already taken one, that command runs to its end,
+       because it may be part way through a commit, and its response is
+       dropped. Tables, locators and seeds keep their contents and the lanes
+       keep running. The pipelined engine of Update engine holds up to three
+       commands and gives each its own discard mark.
    * - both
      - as a core reset, with the ``cfg_out`` beat dropped as well
 
@@ -207,11 +207,12 @@ Initialization
 
 After a core reset, each slice writes zero to all sixteen of its SRAMs at
 once, one address per cycle, which takes 256 cycles. ``key_ready`` rises when
-it is done, a little over 256 cycles after the reset reaches the slice.
-``doc/interface.rst`` promises about 300 cycles. At the same time the top
-clears all eight locators in parallel, which takes 2,048 cycles plus a drain
-of six. The engine takes no command until the locator clear is done.
-Commands that arrive meanwhile wait in the command FIFO.
+it is done, 259 cycles after the slice's ``core_srst_n`` rises, which is
+edge 263 after ``core_rst_n`` is released (``doc/interface.rst``, Resets).
+At the same time the top clears all eight locators in parallel, which takes
+2,048 cycles plus a drain of six. The engine takes no command until the
+locator clear is done, and starts the first one at edge 2,062 of the
+release. Commands that arrive meanwhile wait in the command FIFO.
 
 Power-up contents of every SRAM and register are random, and nothing depends
 on them. Registers without a reset are either loaded before they are read
@@ -994,10 +995,12 @@ Memory BIST
 -----------
 
 BIST is a slice initialization. On a BIST command the slice lowers
-``key_ready`` of both lanes, lets its pipelines drain, and runs a March C-
-test over all sixteen table SRAMs of both copies at once. The top runs the
-same test over the slice's two locators. Both then clear their SRAMs as
-after reset, so a BIST erases every flow of the slice, whether it passes or
+``key_ready`` of both lanes and runs a March C- test over all sixteen table
+SRAMs of both copies at once. The keys that it accepted before read the
+tables before the test starts and finish as usual. The top runs the same
+test over the slice's two locators. The slice then clears its SRAMs as after
+reset, and the locators' test ends with a pass that writes 0 and a pass that
+reads 0, so a BIST erases every flow of the slice, whether it passes or
 fails. The response gives one fail bit per SRAM, in the layout of
 ``doc/interface.rst``.
 
@@ -1246,11 +1249,12 @@ engine's state, which lies up to 400 um away. ``slice_open_q[s]`` and
 ``pair_open_q[p]`` therefore copy, beside the slice and the pair, whether the
 engine is outside ``S_IDLE`` with a command for that slice, and also the
 reset. A request reaches the far registers two edges after the engine raises
-it, so the copy, one edge old, opens the gate in time. The answer and result
-gates open for the slice's valid pulse and for the cycle after it, which
-brings back the zeros that the slice drives between pulses. Their enable
-comes from the slice's output registers, which are clocked late on the
-slice's gated clock, about when the top's registers beside the slice are.
+it, so the copy, one edge old, opens the gate in time. The answer gates open
+for the slice's valid pulse and for the cycle after it, which brings back
+the zeros that the slice drives between pulses. Their enable comes from the
+slice's output registers, which are clocked late on the slice's gated clock,
+about when the top's registers beside the slice are. The result registers
+have no gate, as above.
 
 The ratio is measured on the final netlist with the activity of the
 sustained run (``+test=workload``), which prints the idle window
@@ -1686,10 +1690,11 @@ Every clock gate has its test enable tied to ``scan_en``, so the registers
 behind it shift, and the root gate's enable also includes ``test_mode``. The
 SRAM wrappers hold the chip enable low while ``scan_en`` is 1.
 
-Memory BIST is the BIST command above. It is shown on the final netlist by
-the testbench run ``+test=bist``, and a planted SRAM fault must make that run
-report BIST_FAIL. The run passes on the RTL but has not been run on a
-netlist yet, and no planted-fault run exists yet.
+Memory BIST is the BIST command above. The testbench run ``+test=bist``
+plants faults (``tb/bench.mk``) in counter banks 0 and 1 of both copies of
+slices 1 and 2 and in one locator of slice 2, and expects BIST_FAIL with
+exactly those fail bits. It passes on the RTL, and the README's table names
+the sign-off runs that ran it on the netlists.
 
 Sizes
 -----
