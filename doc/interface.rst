@@ -798,12 +798,12 @@ Edges are ``cfg_clk`` edges counted from the assertion or the release of
      - ``cfg_in_tready`` back to 1, the handshake done. The next beat taken
        is a header
 
-A command that the engine has already taken runs to its end and changes the
-tables and locators as usual, but its response is dropped, and so is every
-response in the FIFO. Commands in the command FIFO are lost without a
-response. Lookups, tables, locators and seeds are not touched. The engine
-takes new commands once the handshake is done and its running command is
-finished.
+A command that the engine has taken before it holds runs to its end and
+changes the tables and locators as usual, but its response is dropped.
+Every other response that the host has not taken before edge 5 is lost, and
+so is every command still in the command FIFO. Lookups, tables, locators and
+seeds are not touched. The engine takes new commands once the handshake is
+done and its running command is finished.
 
 Both resets
 ~~~~~~~~~~~
