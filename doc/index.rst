@@ -17,6 +17,7 @@ stage fetches.
    * - `Interface <interface.html>`_ (``doc/interface.rst``)
      - ports, packets, commands and the outcome where requests meet
    * - `Integration notes <integration.html>`_ (``doc/integration.rst``)
-     - outline, clocks, resets, start-up, hand-off views and open items
+     - outline, pin map, clocks, port budgets, resets, start-up, the PRESET
+       rebuild, hand-off views, power, scan and open items
    * - `Design review <design_review.html>`_ (``doc/design_review.rst``)
      - faults found in the architecture, their fixes and the runs that cover them

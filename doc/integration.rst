@@ -1,102 +1,664 @@
 Irenal-FLE integration notes
 ============================
 
-Irenal-FLE (``fle_top``) is a hard block with eight key lanes on its south
-edge, eight result lanes on its north edge and a configuration stream on its
-west edge. It sits between the packet parser, which abuts its south edge, and
-the record-fetch stage to the north. The ports and packets are specified in
-``doc/interface.rst``, and the design and its budgets in
-``doc/specification.rst``.
+Irenal-FLE (``fle_top``) is a hard block that looks up flow keys on eight
+lanes and answers each with a flow ID nine cycles later. It sits between the
+packet parser, which abuts its south edge and drives the key lanes, and the
+record-fetch stage to the north, which takes the results. The configuration
+stream, the resets and the test ports enter on the west edge, and the east
+edge has no pins. The ports, packets and their behaviour are given in the
+Irenal-FLE interface (``doc/interface.rst``), and the design, its floorplan
+and its budgets in the Irenal-FLE specification (``doc/specification.rst``).
 
-Outline and pins
-----------------
+Unless a figure names another run, the figures on this page are read from
+the layout of run top-26 for the top and slice-16 for the slice. Pins,
+macros and the die are fixed at the floorplan, so they do not change with
+the later stages of either run.
 
-The outline is a rectangle derived from the slices' synthesized area and
-the locator row above them. It is fixed at RTL freeze at 792.45 x 415.53 um
-(329,287 um2), 1.91 times as wide as it is tall, which is less than the 2.5
-to 1 that the specification asks for (see Open items).
+Outline
+-------
 
-.. list-table::
+The block is a rectangle of 853.038 x 399.87 um (341,104 um2) with its
+origin at the south-west corner, 2.13 times as wide as it is tall. The
+specification (Floorplan) derives it from the slice and the locators.
+
+The four slices (``u_slice0`` to ``u_slice3``, 203.31 x 193.86 um each)
+stand in a row along the south edge, with their lower-left corners at
+x = 2.160, 217.296, 432.432 and 647.568 um and y = 8.658 um. That is a
+pitch of 215.136 um with channels of 11.826 um between them. The eight
+locators (``fakeram7_2048x39``, 20.33 x 166.6 um) stand upright at
+y = 226.56 um in the north strip, two over each slice, and the update engine
+lies between the two middle ones.
+
+The block routes signals on M1 to M7 and has power straps on M5 to M9, with
+M8 and M9 carrying power only. Treat the whole outline as blocked on every
+layer up to M9. The supply reaches the block only through the bumps on its
+M9 straps (see Power).
+
+Pins
+----
+
+Signal pins are 0.024 um wide and 0.084 um deep, on M5 along the south and
+north edges and on M4 along the west edge. Each key pin stands directly over
+the slice pin that it feeds, so lane ``n`` occupies the west half of slice
+``n/2`` for even ``n`` and the east half for odd ``n``. The result pins are
+driven by the top's result registers and start at the middle of their
+lane's half. Bits are numbered per lane as in the interface (Conventions),
+so lane ``n`` holds ``key_flow[320n+319:320n]``, ``key_tag[16n+15:16n]``,
+``res_flow_id[13n+12:13n]`` and ``res_tag[16n+15:16n]``.
+
+The tables give the centre of the first and last pin of each group. They
+were written by ``scripts/pin_map.py`` from the floorplan DEF of the layout
+of run top-26 (``python3 scripts/pin_map.py build/fle_top/2_floorplan.def``).
+The top has no supply pins on its edges, so the script lists none.
+
+.. list-table:: Lanes on the south edge, M5, x in um
+   :header-rows: 1
+
+   * - lane
+     - ``key_valid``
+     - ``key_ready``
+     - ``key_flow``
+     - ``key_tag``
+   * - 0
+     - 92.028
+     - 92.124
+     - 5.244 to 99.804
+     - 48.444 to 51.420
+   * - 1
+     - 115.740
+     - 116.604
+     - 115.836 to 200.892
+     - 154.236 to 157.308
+   * - 2
+     - 307.164
+     - 307.260
+     - 220.380 to 314.940
+     - 263.580 to 266.556
+   * - 3
+     - 330.876
+     - 331.740
+     - 330.972 to 416.028
+     - 369.372 to 372.444
+   * - 4
+     - 522.300
+     - 522.396
+     - 435.516 to 530.076
+     - 478.716 to 481.692
+   * - 5
+     - 546.012
+     - 546.876
+     - 546.108 to 631.164
+     - 584.508 to 587.580
+   * - 6
+     - 737.436
+     - 737.532
+     - 650.652 to 745.212
+     - 693.852 to 696.828
+   * - 7
+     - 761.148
+     - 762.012
+     - 761.244 to 846.300
+     - 799.644 to 802.716
+
+.. list-table:: Lanes on the north edge, M5, x in um
+   :header-rows: 1
+
+   * - lane
+     - ``res_valid``
+     - ``res_hit``
+     - ``res_flow_id``
+     - ``res_tag``
+   * - 0
+     - 67.404
+     - 59.244
+     - 53.004 to 58.764
+     - 59.724 to 66.924
+   * - 1
+     - 169.020
+     - 160.860
+     - 154.620 to 160.380
+     - 161.340 to 168.540
+   * - 2
+     - 282.540
+     - 274.380
+     - 268.140 to 273.900
+     - 274.860 to 282.060
+   * - 3
+     - 384.156
+     - 375.996
+     - 369.756 to 375.516
+     - 376.476 to 383.676
+   * - 4
+     - 497.676
+     - 489.516
+     - 483.276 to 489.036
+     - 489.996 to 497.196
+   * - 5
+     - 599.292
+     - 591.132
+     - 584.892 to 590.652
+     - 591.612 to 598.812
+   * - 6
+     - 712.812
+     - 704.652
+     - 698.412 to 704.172
+     - 705.132 to 712.332
+   * - 7
+     - 814.428
+     - 806.268
+     - 800.028 to 805.788
+     - 806.748 to 813.948
+
+.. list-table:: Other signal pins, x on the south and north edges and y on the west and east edges, in um
    :header-rows: 1
 
    * - edge
+     - port
+     - layer
      - pins
+     - from
+     - to
    * - south
-     - ``key_valid``, ``key_ready``, ``key_flow`` and ``key_tag`` of lanes
-       ``2s`` and ``2s+1`` under slice ``s``, from west to east.
-       ``core_clk`` at the centre.
-   * - north
-     - ``res_valid``, ``res_hit``, ``res_flow_id`` and ``res_tag``, each lane
-       above its slice
+     - ``core_clk``
+     - M5
+     - 1
+     - 426.540
+     - 426.540
    * - west
-     - ``cfg_in_*``, ``cfg_out_*``, ``core_rst_n`` and ``cfg_rst_n`` in the
-       upper part, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` in
-       the lower part
-   * - east
-     - none
+     - ``scan_in[35:0]``
+     - M4
+     - 36
+     - 4.044
+     - 10.188
+   * - west
+     - ``test_mode``
+     - M4
+     - 1
+     - 5.580
+     - 5.580
+   * - west
+     - ``scan_out[35:0]``
+     - M4
+     - 36
+     - 5.676
+     - 202.476
+   * - west
+     - ``scan_en``
+     - M4
+     - 1
+     - 202.092
+     - 202.092
+   * - west
+     - ``core_rst_n``
+     - M4
+     - 1
+     - 210.732
+     - 210.732
+   * - west
+     - ``cfg_in_tdata[63:0]``
+     - M4
+     - 64
+     - 226.188
+     - 285.132
+   * - west
+     - ``cfg_out_tdata[63:0]``
+     - M4
+     - 64
+     - 240.300
+     - 268.140
+   * - west
+     - ``cfg_rst_n``
+     - M4
+     - 1
+     - 255.276
+     - 255.276
+   * - west
+     - ``cfg_in_tready``
+     - M4
+     - 1
+     - 255.468
+     - 255.468
+   * - west
+     - ``cfg_in_tvalid``
+     - M4
+     - 1
+     - 255.564
+     - 255.564
+   * - west
+     - ``cfg_out_tready``
+     - M4
+     - 1
+     - 255.660
+     - 255.660
+   * - west
+     - ``cfg_in_tlast``
+     - M4
+     - 1
+     - 255.756
+     - 255.756
+   * - west
+     - ``cfg_out_tvalid``
+     - M4
+     - 1
+     - 255.852
+     - 255.852
+   * - west
+     - ``cfg_out_tlast``
+     - M4
+     - 1
+     - 255.948
+     - 255.948
+   * - west
+     - ``cfg_clk``
+     - M4
+     - 1
+     - 285.228
+     - 285.228
 
-Signal pins are on M4 and M5. The block routes signals on M1 to M7 and its
-power grid on M8 and M9, so its whole outline is blocked on every layer.
+``core_clk`` enters at the centre of the south edge, between lanes 3 and 4.
+The configuration pins lie in the upper part of the west edge, above the
+slices, and the test pins in its lower part, beside slice 0.
 
-Clocks and resets
------------------
+Slice pins
+~~~~~~~~~~
+
+You need the slice's pins only if you time the design flat or place the
+slice yourself. Its coordinates count from the slice's own origin. The
+tables were written by the same script from the final DEF of the layout of
+run slice-16 (``python3 scripts/pin_map.py build/fle_slice/final.def``).
+
+.. list-table:: Lanes on the south edge, M5, x in um
+   :header-rows: 1
+
+   * - lane
+     - ``key_valid``
+     - ``key_ready``
+     - ``key_flow``
+     - ``key_tag``
+   * - 0
+     - 89.868
+     - 89.964
+     - 3.084 to 97.644
+     - 46.284 to 49.260
+   * - 1
+     - 113.580
+     - 114.444
+     - 113.676 to 198.732
+     - 152.076 to 155.148
+
+.. list-table:: Lanes on the north edge, M5, x in um
+   :header-rows: 1
+
+   * - lane
+     - ``res_valid``
+     - ``res_hit``
+     - ``res_flow_id``
+     - ``res_tag``
+   * - 0
+     - 24.396
+     - 22.092
+     - 21.708 to 23.724
+     - 21.900 to 24.300
+   * - 1
+     - 181.644
+     - 180.972
+     - 179.820 to 180.876
+     - 178.956 to 181.548
+
+.. list-table:: Other signal pins, x on the south and north edges and y on the west and east edges, in um
+   :header-rows: 1
+
+   * - edge
+     - port
+     - layer
+     - pins
+     - from
+     - to
+   * - south
+     - ``scan_in[7:0]``
+     - M5
+     - 8
+     - 97.740
+     - 98.412
+   * - south
+     - ``core_clk``
+     - M5
+     - 1
+     - 102.060
+     - 102.060
+   * - south
+     - ``scan_en``
+     - M5
+     - 1
+     - 102.444
+     - 102.444
+   * - south
+     - ``test_mode``
+     - M5
+     - 1
+     - 104.076
+     - 104.076
+   * - south
+     - ``scan_out[7:0]``
+     - M5
+     - 8
+     - 104.940
+     - 105.612
+   * - north
+     - ``upd_rsp_counter[15:0]``
+     - M5
+     - 16
+     - 25.452
+     - 106.764
+   * - north
+     - ``upd_rsp_ptr[463:0]``
+     - M5
+     - 464
+     - 25.836
+     - 95.436
+   * - north
+     - ``upd_rsp_fail[15:0]``
+     - M5
+     - 16
+     - 46.668
+     - 177.324
+   * - north
+     - ``upd_wdata[511:0]``
+     - M5
+     - 512
+     - 48.876
+     - 160.812
+   * - north
+     - ``upd_offset[19:0]``
+     - M5
+     - 20
+     - 54.444
+     - 129.612
+   * - north
+     - ``seed_value[159:0]``
+     - M5
+     - 160
+     - 67.692
+     - 156.588
+   * - north
+     - ``upd_addr[31:0]``
+     - M5
+     - 32
+     - 97.644
+     - 154.860
+   * - north
+     - ``core_srst_n``
+     - M5
+     - 1
+     - 102.636
+     - 102.636
+   * - north
+     - ``upd_valid``
+     - M5
+     - 1
+     - 124.524
+     - 124.524
+   * - north
+     - ``upd_ready``
+     - M5
+     - 1
+     - 124.620
+     - 124.620
+   * - north
+     - ``upd_rsp_valid``
+     - M5
+     - 1
+     - 125.484
+     - 125.484
+   * - north
+     - ``upd_op[2:0]``
+     - M5
+     - 3
+     - 126.540
+     - 126.732
+   * - north
+     - ``upd_mask[3:0]``
+     - M5
+     - 4
+     - 127.212
+     - 129.036
+
+.. list-table:: Supply pins, in um
+   :header-rows: 1
+
+   * - net
+     - layer
+     - stripes
+     - count
+     - width
+     - pitch
+     - centres
+     - extent
+   * - ``VDD``
+     - M6
+     - horizontal
+     - 35
+     - 0.288
+     - 5.400
+     - 3.057 to 186.657
+     - 2.160 to 201.150
+   * - ``VSS``
+     - M6
+     - horizontal
+     - 36
+     - 0.288
+     - 5.400
+     - 2.673 to 191.673
+     - 2.160 to 201.150
+
+The slice's supply pins are its M6 straps, which run the width of the slice.
+The top reaches them from M7 straps at 5.4 um (see Power).
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 30 22 34
 
    * - port
-     - what you provide
+     - enters
+     - functional mode
+     - scan shift
    * - ``core_clk``
-     - 1.35 GHz in functional mode, 100 MHz during scan shift
+     - south edge, M5, x = 426.540 um
+     - 1.35 GHz (740.7 ps)
+     - 100 MHz
    * - ``cfg_clk``
-     - 500 MHz in functional mode, asynchronous to ``core_clk``, 100 MHz
-       during scan shift
-   * - ``core_rst_n``
-     - active low, asserted and released asynchronously, at least 16
-       ``core_clk`` cycles long, with ``core_clk`` running
-   * - ``cfg_rst_n``
-     - active low, asserted and released asynchronously, at least 8
-       ``cfg_clk`` cycles long, with ``cfg_clk`` running
+     - west edge, M4, y = 285.228 um
+     - 500 MHz (2.0 ns), asynchronous to ``core_clk``
+     - 100 MHz
 
-Both clocks must run during either reset, because every reset is
-synchronized and applied on clock edges, and a reset of one domain also
-empties the clock-crossing FIFOs through a handshake in the other. The two resets may be applied alone or together. You
-must apply both after scan shift.
+Every port budget below counts from the mean clock arrival at the top's own
+registers, not from the clock pin. The block was closed on the assumption
+that the registers of the parser, the record-fetch stage and the
+configuration host see each edge at that mean. You must therefore deliver
+each clock to the block's pin earlier than to those registers, by the
+block's mean insertion delay. The top does the same for each slice, whose
+clock pin gets its edge 322.1 ps (the slice's own mean, slice-16) before the
+top's mean.
 
-Port timing is budgeted from the mean clock arrival at the block's
-registers, with a ``BUFx2_ASAP7_75t_L`` driving each input and 4 fF on each
-output.
+In the layout of run top-26 the global route put the mean arrival of
+``core_clk`` at the top's registers 648.3 ps after the pin, at the slow
+corner and on its own wire estimates. That figure has not been measured on
+the extracted final layout, and the mean arrival of ``cfg_clk`` has not been
+measured at all.
+
+Port budgets
+------------
+
+Each budget is the external delay that the block leaves to you, counted from
+the mean clock arrival of its clock. An input budget is the time from that
+edge to the data at the pin, and an output budget the time from the pin to
+your capturing register, setup included. The block assumes that a
+``BUFx2_ASAP7_75t_L`` drives each input, the clock ports included, and that
+each output drives 4 fF. Every budget has a minimum of 0 ps, so you must
+meet hold on your side as if your register and the block's shared the mean
+edge.
 
 .. list-table::
    :header-rows: 1
+   :widths: 32 12 12 12 32
 
    * - ports
-     - budget left to you
-   * - ``key_*`` in, ``key_ready`` out
+     - clock
+     - input
+     - output
+     - neighbour
+   * - ``key_valid``, ``key_flow``, ``key_tag``
+     - ``core_clk``
      - 300 ps
-   * - ``res_*`` out
+     -
+     - packet parser
+   * - ``key_ready``
+     - ``core_clk``
+     -
+     - 300 ps
+     - packet parser
+   * - ``res_valid``, ``res_hit``, ``res_flow_id``, ``res_tag``
+     - ``core_clk``
+     -
      - 330 ps
-   * - ``cfg_in_*``, ``cfg_out_*``
+     - record-fetch stage
+   * - ``cfg_in_tdata``, ``cfg_in_tvalid``, ``cfg_in_tlast``,
+       ``cfg_out_tready``
+     - ``cfg_clk``
      - 0.8 ns
+     -
+     - configuration host
+   * - ``cfg_in_tready``, ``cfg_out_tdata``, ``cfg_out_tvalid``,
+       ``cfg_out_tlast``
+     - ``cfg_clk``
+     -
+     - 0.8 ns
+     - configuration host
+   * - ``scan_in[34:0]``, ``scan_out[34:0]``
+     - ``core_clk``
+     - 200 ps
+     - 200 ps
+     - tester
+   * - ``scan_in[35]``, ``scan_out[35]``
+     - ``cfg_clk``
+     - 200 ps
+     - 200 ps
+     - tester
+   * - ``scan_en``, ``test_mode``
+     -
+     - static
+     -
+     - tester, 0 in functional mode
+
+Within the block, a key has 740.7 - 22 - 300 = 418.7 ps from its pin to the
+slice's first register, setup included. The clock uncertainty is 22 ps on
+``core_clk`` and 60 ps on ``cfg_clk`` for setup and 8 ps for hold, with 5%
+on-chip variation on cells and nets. ``key_ready`` is a register output that
+depends on no input of the cycle, and so is ``cfg_in_tready``.
+
+The handshake of the key lanes leaves the slices almost no margin at these
+budgets, and the top does not meet setup at them yet (see Open items), so
+the block cannot give up any part of its share.
+
+Resets
+------
+
+Both reset ports are active low, asserted and released asynchronously, and
+synchronized inside the block. The block bounds each reset path to one
+period of its own clock, so you need not time them against either clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - port
+     - minimum length
+     - condition
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles (11.85 ns)
+     - both clocks running
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk`` cycles (16 ns)
+     - both clocks running
+
+Both clocks must run during either reset, because every register takes its
+reset on a clock edge and a reset of one domain also empties the
+clock-crossing FIFOs through a handshake with the other. You may apply the
+two resets alone, together or overlapping. After scan shift you must apply
+both. A configuration reset alone leaves the lanes, tables, locators and
+seeds untouched.
 
 Starting the block
 ------------------
 
+#. Start both clocks and hold ``scan_en`` and ``test_mode`` at 0.
 #. Assert both resets for at least their minimum lengths and release them.
-#. Wait for ``key_ready`` to rise on all eight lanes. The slices clear their
-   tables in 256 cycles after the reset, and ``key_ready`` comes up a few
-   cycles later.
-#. Send SEED to each slice with seeds of your choosing, then CLEAR each
-   slice. The engine clears the locators for 2,048 cycles after the reset.
-   Commands sent meanwhile wait in the command FIFO and run afterwards.
+#. ``key_ready`` of every lane rises at ``core_clk`` edge 263 after the
+   release of ``core_rst_n``, once each slice has cleared its tables. Keys
+   are accepted from then on, and every key misses until the first insert.
+#. The engine clears the locators and takes its first command at
+   ``core_clk`` edge 2,062 after the release. Commands that you send earlier
+   wait in the four-entry command FIFO, and ``cfg_in_tready`` falls when it
+   is full.
+#. Send SEED to each slice with seeds of your choosing. The tables and
+   locators are already empty after a core reset, so no CLEAR is needed
+   before the first inserts.
 #. Insert flows with INSERT. Each command gets one response, in order.
 #. Offer keys on the lanes. Each result comes 9 cycles after its key was
    accepted.
 
-Once a slice refuses an insert with GROUP_FULL or COUNTER_FULL, rebuild it:
-CLEAR it, give it new seeds, and insert its flows again. To store a full
-slice of 2,048 flows, preset the counters first as described in
-``doc/specification.rst`` (Capacity).
+A slice filled by plain inserts refuses its first insert with GROUP_FULL
+long before it holds 2,048 flows (specification, Capacity). To store a full
+slice, rebuild it with PRESET as below. Once a slice refuses an insert, you
+must rebuild it too.
+
+Rebuilding a slice with PRESET
+------------------------------
+
+PRESET writes one counter word of a slice, so that the control plane can set
+the starting counters of a cleared slice and make every flow land in a
+bucket of its own choosing. The rebuild uses the slice's lookup function,
+which you compute off line from the interface (Lookup function). For slice
+``s``:
+
+#. Send SEED (opcode 0x04) with five new seeds, and CLEAR (opcode 0x03).
+   SEED leaves the tables alone and CLEAR leaves the seeds alone, so the
+   order does not matter. During the CLEAR both lanes of the slice are not
+   ready for 260 cycles, and commands to the other slices wait until its
+   response.
+#. Hash every flow of the slice with the new seeds, giving its bucket
+   ``idx[b]`` in each bank ``b``.
+#. Choose one bucket for each flow. It must be a bucket that no other flow of
+   the slice hashes to in that bank, in a counter word (``idx[b][12:5]``)
+   that holds fewer than four chosen buckets. Take the flows with the fewest
+   such buckets first, and among a flow's choices the least loaded word. A
+   flow with no such bucket takes the bucket with the fewest other flows, in
+   a word with room.
+#. Set every counter of the slice's four banks (256 words each, 32 counters
+   a word, offset ``k`` in bits ``[4k+3:4k]``): 0 for a chosen bucket, 2 for
+   a chosen bucket that other flows hash to as well, and 8 for every other
+   bucket.
+#. Send PRESET (opcode 0x08) for each of the 1,024 words. The header carries
+   the slice in bits 9:8, the bank in bits 11:10 and the word address in bits
+   23:16. Beat 1 holds word bits 63:0 and beat 2, with ``cfg_in_tlast`` at
+   1, bits 127:64. Each PRESET costs both lanes of the slice one acceptance.
+#. INSERT every flow, in any order. Each insert raises its chosen counter to
+   1 or 3 and the others to 9 or more, so it lands in its chosen bank and no
+   resident moves. Every response should be OK with 0 movers and the chosen
+   bank in bits 41:40.
+
+A bucket that is not chosen starts at 8, so at most seven flows can hash to
+it. An eighth finds the counter at 15 and is refused with COUNTER_FULL, and
+you must then rebuild under new seeds. Do not PRESET a slice whose stored
+flows you still look up, because a changed counter can make a stored flow
+miss and nothing checks it. The model's ``preset`` test rebuilt a slice in
+this way under 20 seed sets with all 2,048 flows stored and found, and the
+testbench run ``+test=seed_clear`` rebuilds slice 1 on the RTL with every
+insert answered OK and every flow found on both lanes.
 
 Configuration protocol
 ----------------------
@@ -108,8 +670,8 @@ seeds in three and PRESET a counter word in two. ``cfg_in_tlast`` must mark
 the last beat of each packet. Every packet gets exactly one response beat on
 ``cfg_out``, in packet order, with the opcode, a status and the tag. A
 packet with a wrong ``tlast`` or an unknown opcode is answered with an error
-status and changes nothing. The formats and every status are given in
-``doc/interface.rst`` (Configuration packets, Command semantics).
+status and changes nothing. The formats and every status are given in the
+interface (Configuration packets, Responses, Command semantics).
 
 The engine runs one command at a time. It stops taking commands while the
 response FIFO is full, and ``cfg_in_tready`` falls once the command FIFO is
@@ -160,13 +722,134 @@ with ``make -f flow/flow.mk``, as described in ``flow/README.rst``.
 Power
 -----
 
-The block has one supply pair, VDD and VSS. Feed it from a bump array at
-50 um pitch over the whole outline, VDD and VSS alternating in a
-checkerboard. The block's M9 straps run under each bump column, and the
-sign-off IR check takes every bump as the strap points under its pad. The
-static drop within the block is budgeted at 2.4% at peak power (3% at 1.25
-times peak). The budget counts from the bumps, so the drop in the package and
-the bumps themselves is outside it.
+The block has one supply pair, VDD and VSS. Feed it from a bump array over
+the whole outline, VDD and VSS alternating in a checkerboard. The top's
+sign-off takes the bumps from ``signoff/fle_top.bumps.toml``, which
+``flow/fle_top/write_bumps.tcl`` writes from the final layout. It lists
+five points along each M9 strap of the bump's own net under each pad, 1,020
+points for each net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - bumps
+     - value
+   * - pitch
+     - 50 um in both directions
+   * - array
+     - 17 columns by 8 rows, 136 bumps (68 VDD, 68 VSS), centred on the die
+   * - pad
+     - 16 um square
+   * - centres
+     - x = 26.519 + 50 ``i`` um (``i`` = 0 to 16), y = 24.935 + 50 ``j``
+       um (``j`` = 0 to 7)
+   * - nets
+     - VDD where ``i + j`` is even, so the south-west bump is VDD, and VSS
+       where it is odd
+   * - under each pad
+     - three M9 straps of the bump's net
+
+The grid is built by ``flow/pdn_top.tcl`` with the top's power settings.
+M8 and M9 cover the die, and the bump pattern is laid over M9 so that every
+pad lands on straps of its own net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 22 42
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch of one net (um)
+     - placement
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails on the cell rows
+   * - M5
+     - vertical
+     - 0.120
+     - 2.16
+     - VDD and VSS 0.072 um apart, over the top's own rows
+   * - M6
+     - horizontal
+     - 0.288
+     - 4.32
+     - VDD and VSS 0.096 um apart, over the top's own rows
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8, and 5.4 over the slices
+     - VDD and VSS in turn. Over the slices it reaches their M6 supply pins
+   * - M8
+     - horizontal
+     - 1.8
+     - 6.25
+     - VDD at y = 5.160 + 6.25 ``k`` um, VSS 3.125 um above each,
+       x = 3.888 to 847.919 um
+   * - M9
+     - vertical
+     - 1.8
+     - 6.0
+     - 141 straps of each net, VDD at x = 7.019 + 6 ``k`` um and VSS at
+       x = 10.019 + 6 ``k`` um, y = 4.26 to 393.56 um
+
+The locators' M4 supply pins are reached from the M5 straps that cross them.
+The M8 and M9 positions were read from the power grid of run top-26. M9
+straps of 1.8 um keep below the kit's maximum M9 width of 2 um (rule
+M9.W.5).
+
+The static drop is budgeted at 3% per rail at 1.25 times peak power, which
+is 2.4% at peak. The drops of the two levels add, and the budget is shared
+as 1.0% in the slice, from its M6 supply pins, and 1.4% in the top, from the
+bumps. The budget counts from the bumps, so the drop in the package and in
+the bumps themselves is outside it and yours.
+
+Scan
+----
+
+The design has full scan, with 36 chains that you shift through
+``scan_in`` and ``scan_out``. In shift mode, drive both clock ports at
+100 MHz and hold ``scan_en`` and ``test_mode`` at 1. In functional mode both
+must be 0, because ``scan_en`` opens every clock gate and holds every SRAM's
+chip enable low. A chain never mixes the two clocks. The chains are stitched
+in the layout, so only the netlists shift, and the RTL ties ``scan_out``
+to 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 36 32
+
+   * - chains
+     - clock
+     - registers
+     - flops on the placed layout
+   * - 0 to 31
+     - ``core_clk``
+     - chain ``8s+c`` is chain ``c`` of slice ``s``
+     - 1,099 for ``c`` = 0 and 1,100 for ``c`` = 1 to 7 (slice-16)
+   * - 32, 33, 34
+     - ``core_clk``
+     - the top's own registers
+     - 4,827, 4,827 and 4,828 (top-26)
+   * - 35
+     - ``cfg_clk``
+     - the top's configuration registers
+     - 1,550 (top-26)
+
+The longest chain, and so the shift length of a pattern, is chain 34 with
+4,828 flops. The chains hold 51,228 flops in all. The counts are those that
+the layout's scan check traced after placement in each run. Chains 0 to 31
+run from the top's ports straight through the slices' south-edge scan pins,
+and the top puts a buffer behind each of the scan inputs of chains 32 to 35.
+Shifting leaves every register at a random value, so apply both resets
+before you use the block again.
+
+Memory BIST is the BIST command of the configuration stream, which tests a
+slice's sixteen table SRAMs and its two locators and reports a fail bit for
+each (interface, Responses). It erases the slice, whether it passes or not.
 
 Estimates
 ---------
@@ -179,33 +862,23 @@ drop.
 Open items
 ----------
 
-The block does not meet these targets, and you should plan for them.
+The block is not signed off. The README's Targets and results table gives
+every target with its latest figure and the run that measured it, and
+``signoff/pending`` lists each open miss with its figure and cause. Read
+both before you plan around the block, because their figures change with
+every run. The misses that reach the chip are these:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
+* the top's setup at the slow corner, on the key lanes' handshake and the
+  long buses inside the top, which depends on the port budgets above;
+* the capacity of a slice filled by plain inserts, which the PRESET rebuild
+  works around;
+* lookup stalls beyond one acceptance per table write, because each engine
+  table read costs the even lane of its slice a slot;
+* the time from an insert to the first lookup that sees it, which exceeds
+  64 cycles for the worst inserts, those that move many residents;
+* the static IR drop at both levels, and the idle power ratio;
+* the outline's ratio of 2.13 to 1 against about 2.5 to 1.
 
-   * - item
-     - state
-   * - capacity
-     - Under random inserts, a slice refuses its first insert after a median
-       of 255 flows (minimum 87, over 200 seed sets in the reference model),
-       not 2,048. All 2,048 flows fit only when you rebuild with PRESET.
-   * - lookup stalls
-     - Each table read by the update engine costs lane ``2s`` of its slice
-       one acceptance slot, beyond the one slot per table write cycle that is
-       allowed. The sustained testbench run loses 224 such slots over its
-       eight lanes, and the lanes take 7.850 keys per cycle instead of 8.
-   * - insert time
-     - An insert into empty buckets takes 37 core cycles from its last beat
-       to the first lookup that sees it. The worst legal insert (16
-       residents that all move) takes 133 cycles, against the 64 allowed.
-   * - outline
-     - The locators stand upright in the north strip, because the router
-       could not reach their pins when they were turned. The outline is 1.91
-       to 1 instead of about 2.5 to 1.
-   * - sign-off
-     - The block is not signed off. The top misses setup at the slow corner
-       and the static IR limits, and the slice misses its share of the IR
-       limit. ``signoff/pending`` lists each miss with its figure, and the
-       README's table names the runs.
+The top's rows in ``signoff/pending`` that name run top-21 were measured on
+the earlier outline of 792.45 x 415.53 um. The sign-off command has not run
+on top-26 yet.
