@@ -476,9 +476,9 @@ Clocks
      - 100 MHz
 
 Every port budget below counts from the mean clock arrival at the top's own
-registers, not from the clock pin. The block was closed on the assumption
-that the registers of the parser, the record-fetch stage and the
-configuration host see each edge at that mean. You must therefore deliver
+registers, not from the clock pin. The block's timing assumes that the
+registers of the parser, the record-fetch stage and the configuration host
+see each edge at that mean. You must therefore deliver
 each clock to the block's pin earlier than to those registers, by the
 block's mean insertion delay. The top does the same for each slice, whose
 clock pin gets its edge 322.1 ps (the slice's own mean, slice-16) before the
