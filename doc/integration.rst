@@ -48,11 +48,10 @@ so lane ``n`` holds ``key_flow[320n+319:320n]``, ``key_tag[16n+15:16n]``,
 ``res_flow_id[13n+12:13n]`` and ``res_tag[16n+15:16n]``.
 
 The tables give the centre of the first and last pin of each group. They
-were written by ``scripts/pin_map.py`` from the floorplan DEF of the layout
-of run top-26 (``python3 scripts/pin_map.py build/fle_top/2_floorplan.def``),
-and the DEF of its global route gives the same tables. They have not been
-read from its final DEF. The top has no supply pins on its edges, so the
-script lists none.
+were written by ``scripts/pin_map.py`` from the final DEF of the layout of
+run top-26 (``python3 scripts/pin_map.py build/fle_top/final.def``), and its
+floorplan and global route DEFs give the same tables. The top has no supply
+pins on its edges, so the script lists none.
 
 .. list-table:: Lanes on the south edge, M5, x in um
    :header-rows: 1
