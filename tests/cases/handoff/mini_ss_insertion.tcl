@@ -1,0 +1,1 @@
+set ::block_insertion(mini_block,clk) 100.0
