@@ -10,6 +10,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
 include flow/flow.mk
+include flow/handoff.mk
 include tb/bench.mk
 include tests/model/model.mk
 include tools/equivalence.mk
@@ -27,6 +28,7 @@ help:
 	@echo "make tb-run           every testbench run"
 	@echo "make model-tests      reference model tests"
 	@echo "make flow             both levels to GDS, with the slice views"
+	@echo "make handoff          views of both levels for chip integration, with their checks"
 	@echo "make check-floorplan  placed layouts against the floorplan and scan targets"
 	@echo "make equivalence      last layout netlists against the RTL"
 	@echo "make scan-shift       shift through every scan chain of both final netlists"
