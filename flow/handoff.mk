@@ -12,6 +12,16 @@ HANDOFF_PREBUILT ?= 0
 HANDOFF_CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz)
 
 HANDOFF_CORNER_TAGS = ss tt ff
+HANDOFF_MODES = func shift
+
+# Cells at the slow corner for the timer's read-back, in the flow's order
+HANDOFF_SLOW_CELLS = $(foreach vt,LVT RVT SLVT,$(addprefix $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_, \
+	AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+	SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
+
+# The top reads the slice as the integrator does, through its slow view
+fle_slice_HANDOFF_MACRO_LIBS = $(fle_slice_MACRO_LIBS)
+fle_top_HANDOFF_MACRO_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram7_2048x39.lib build/handoff/fle_slice/fle_slice_ss.lib
 
 fle_slice_HANDOFF_FLOW = build/fle_slice/final.def build/fle_slice/final.gds build/fle_slice/views/fle_slice_ss.lib
 fle_top_HANDOFF_FLOW = build/fle_top/final.def build/fle_top/final.gds
@@ -68,8 +78,19 @@ build/handoff/$(1)/checks/budgets.log: build/handoff/$(1)/$(1)_ss.lib build/hand
 		$$(foreach lib,$$(HANDOFF_CELL_LIBS),--cell-lib $$(lib)) --table build/handoff/$(1)/checks/budgets.tsv \
 		> $$@.new 2>&1; status=$$$$?; cat $$@.new; [ $$$$status -eq 0 ] && mv $$@.new $$@
 
+# Netlist, parasitics and the constraints of each mode read back in the timer
+build/handoff/$(1)/checks/read_back_%.log: build/handoff/$(1)/$(1).gds build/handoff/$(1)/$(1).%.sdc \
+		build/handoff/$(1)/$(1)_ss.lib scripts/handoff/read_back.sh scripts/handoff/read_back.tcl
+	@READ_TOP=$(1) READ_NETLIST=build/handoff/$(1)/$(1).v READ_SPEF=build/handoff/$(1)/$(1).spef \
+		READ_SDC=build/handoff/$(1)/$(1).$$*.sdc READ_LIBS="$$(HANDOFF_SLOW_CELLS) $$($(1)_HANDOFF_MACRO_LIBS)" \
+		READ_THREADS=$$(TOOL_THREADS) READ_LOG=build/handoff/$(1)/read_back_$$*.log scripts/handoff/read_back.sh \
+		> $$@.new 2>&1; status=$$$$?; cat $$@.new; [ $$$$status -eq 0 ] && mv $$@.new $$@
+
+build/handoff/$(1)/$(1).shift.sdc: build/handoff/$(1)/$(1).func.sdc
+
 .PHONY: $(1)-handoff
-$(1)-handoff: build/handoff/$(1)/checks/abstract.log build/handoff/$(1)/checks/budgets.log
+$(1)-handoff: build/handoff/$(1)/checks/abstract.log build/handoff/$(1)/checks/budgets.log \
+	$$(foreach mode,$$(HANDOFF_MODES),build/handoff/$(1)/checks/read_back_$$(mode).log)
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
@@ -79,6 +100,9 @@ build/handoff/fle_slice/fle_slice_ss.lib: build/handoff/fle_slice/stamps/views
 	cp $(fle_slice_HANDOFF_VIEWS) build/handoff/fle_slice/
 
 # One corner a session, the slow one last since it also writes the abstract
+build/handoff/fle_top/checks/read_back_func.log build/handoff/fle_top/checks/read_back_shift.log: \
+	build/handoff/fle_slice/fle_slice_ss.lib
+
 build/handoff/fle_top/fle_top_ss.lib: build/handoff/fle_top/stamps/views
 	@echo "hand-off views: fle_top"
 	HANDOFF_DIR=build/handoff/fle_top FLOW_CORNER=fast $(call layout_command,fle_top,flow/handoff_views.tcl,build/handoff/fle_top/views_fast.log)

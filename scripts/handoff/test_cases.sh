@@ -53,5 +53,15 @@ run_case budgets_no_arc 1 "d\[1\] has no setup_rising arc" budgets bad_no_arc_ss
 run_case budgets_unread_sdc 1 "set_clock_latency is not read" budgets mini_ss.lib bad_unread.func.sdc unread
 run_case budgets_missing_view 1 "FAIL, .*absent_ss.lib" budgets absent_ss.lib mini.func.sdc missing
 
+# Netlist, parasitics and constraints in the timer
+read_back() {
+  READ_TOP=mini_block READ_NETLIST=$case_dir/mini.v READ_SPEF=$case_dir/$1 READ_SDC=$case_dir/$2 \
+    READ_LIBS="$cell_libs" READ_LOG=$test_dir/$3_timer.log READ_THREADS=1 READ_TIMEOUT=300 scripts/handoff/read_back.sh
+}
+cell_libs="$(ls "$(dirname "$cell_lib")"/asap7sc7p5t_*_RVT_SS_nldm_*.lib* | tr '\n' ' ') $cell_lib"
+run_case read_back_good 0 "mini_block pass" read_back mini.spef mini.func.sdc good
+run_case read_back_unannotated 1 "drivers with loads but no parasitics: join_and/Y" read_back bad_unannotated.spef mini.func.sdc unannotated
+run_case read_back_unknown_port 1 "port 'd\[2\]' not found" read_back mini.spef bad_port.func.sdc unknown_port
+
 echo "handoff-test: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1,0 +1,21 @@
+# Constraints of the small block that name a port it does not have
+current_design mini_block
+create_clock -name clk -period 500.0000 [get_ports {clk}]
+set_clock_uncertainty -setup 20.0000 clk
+set_clock_uncertainty -hold 5.0000 clk
+set_propagated_clock [get_clocks {clk}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {q_reg/CLK}] [get_ports {d[0]}]
+set_input_delay 200.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {q_reg/CLK}] [get_ports {d[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {q_reg/CLK}] [get_ports {d[2]}]
+set_input_delay 200.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {q_reg/CLK}] [get_ports {d[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {q_reg/CLK}] [get_ports {scan_en}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {q_reg/CLK}] [get_ports {q}]
+set_output_delay 150.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {q_reg/CLK}] [get_ports {q}]
+set_case_analysis 0 [get_ports {scan_en}]
+set_load -pin_load 4.0000 [get_ports {q}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {clk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {d[0]}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {d[2]}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {scan_en}]
+set_timing_derate -early 0.9500
+set_timing_derate -late 1.0500
