@@ -8,8 +8,8 @@ HANDOFF_LEVELS = fle_slice fle_top
 # would otherwise start the layout again from synthesis.
 HANDOFF_PREBUILT ?= 0
 
-# Library of the driving cell that the port budgets assume
-HANDOFF_CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz)
+# Libraries of the driving cell that the port budgets assume
+handoff_driver_libs = $(foreach vt,LVT RVT SLVT,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz)
 
 HANDOFF_CORNER_TAGS = ss tt ff
 HANDOFF_MODES = func shift
@@ -69,13 +69,22 @@ build/handoff/$(1)/checks/abstract.log: build/handoff/$(1)/$(1)_ss.lib build/han
 		--netlist build/handoff/$(1)/$(1).v --gds build/handoff/$(1)/$(1).gds > $$@.new 2>&1; \
 		status=$$$$?; cat $$@.new; [ $$$$status -eq 0 ] && mv $$@.new $$@
 
-# Slow timing view against the port budgets of the functional mode
+# Slow timing view against the port budgets of the functional mode, and the
+# fast view against their hold side, since sign-off judges hold there
 build/handoff/$(1)/checks/budgets.log: build/handoff/$(1)/$(1)_ss.lib build/handoff/$(1)/$(1).func.sdc \
 		scripts/handoff/check_budgets.py scripts/handoff/liberty.py
 	@mkdir -p $$(dir $$@)
 	@python3 scripts/handoff/check_budgets.py --top $(1) --liberty build/handoff/$(1)/$(1)_ss.lib \
 		--sdc build/handoff/$(1)/$(1).func.sdc --insertion build/handoff/$(1)/$(1)_ss_insertion.tcl \
-		$$(foreach lib,$$(HANDOFF_CELL_LIBS),--cell-lib $$(lib)) --table build/handoff/$(1)/checks/budgets.tsv \
+		$$(foreach lib,$$(call handoff_driver_libs,SS),--cell-lib $$(lib)) --table build/handoff/$(1)/checks/budgets.tsv \
+		> $$@.new 2>&1; status=$$$$?; cat $$@.new; [ $$$$status -eq 0 ] && mv $$@.new $$@
+
+build/handoff/$(1)/checks/budgets_ff.log: build/handoff/$(1)/$(1)_ss.lib build/handoff/$(1)/$(1).func.sdc \
+		scripts/handoff/check_budgets.py scripts/handoff/liberty.py
+	@mkdir -p $$(dir $$@)
+	@python3 scripts/handoff/check_budgets.py --top $(1) --liberty build/handoff/$(1)/$(1)_ff.lib --checks hold \
+		--sdc build/handoff/$(1)/$(1).func.sdc --insertion build/handoff/$(1)/$(1)_ff_insertion.tcl \
+		$$(foreach lib,$$(call handoff_driver_libs,FF),--cell-lib $$(lib)) --table build/handoff/$(1)/checks/budgets_ff.tsv \
 		> $$@.new 2>&1; status=$$$$?; cat $$@.new; [ $$$$status -eq 0 ] && mv $$@.new $$@
 
 # Netlist, parasitics and the constraints of each mode read back in the timer
@@ -89,7 +98,7 @@ build/handoff/$(1)/checks/read_back_%.log: build/handoff/$(1)/$(1).gds build/han
 build/handoff/$(1)/$(1).shift.sdc: build/handoff/$(1)/$(1).func.sdc
 
 .PHONY: $(1)-handoff
-$(1)-handoff: build/handoff/$(1)/checks/abstract.log build/handoff/$(1)/checks/budgets.log \
+$(1)-handoff: build/handoff/$(1)/checks/abstract.log build/handoff/$(1)/checks/budgets.log build/handoff/$(1)/checks/budgets_ff.log \
 	$$(foreach mode,$$(HANDOFF_MODES),build/handoff/$(1)/checks/read_back_$$(mode).log)
 endef
 

@@ -214,6 +214,7 @@ def main():
     parser.add_argument("--insertion", required=True)
     parser.add_argument("--cell-lib", action="append", default=[])
     parser.add_argument("--table", required=True, help="TSV of every pin")
+    parser.add_argument("--checks", nargs="+", choices=("setup", "hold"), default=["setup", "hold"])
     args = parser.parse_args()
 
     try:
@@ -343,6 +344,8 @@ def main():
         direction = pin.attributes["direction"]
         try:
             for side, check in (("max", "setup"), ("min", "hold")):
+                if check not in args.checks:
+                    continue
                 if (direction, side) not in delays:
                     problems.append(f"{name} has no {side} {direction} delay")
                     continue
