@@ -64,6 +64,9 @@ run flow make --no-print-directory flow
 step "flow results against the pending list"
 run flow-gate python3 scripts/flow_gate.py
 
+step "hand-off checks on their small cases"
+run handoff-test make --no-print-directory handoff-test
+
 step "floorplan and scan targets"
 run floorplan make --no-print-directory check-floorplan
 
