@@ -24,7 +24,7 @@ read_clocked_constraints
 # Write the mean arrival of each clock at the registers, keyed as views.tcl
 # keys the core clock
 set insertion [open $out_dir/${level}_${tag}_insertion.tcl w]
-foreach clock [get_object_name [all_clocks]] {
+foreach clock [lmap object [all_clocks] {get_name $object}] {
     set key [expr {$clock eq "core_clk" ? $level : "$level,$clock"}]
     puts $insertion "set ::block_insertion($key) [format %.1f [mean_clock_arrival $clock]]"
 }

@@ -54,6 +54,14 @@ def tcl_words(line):
 def objects(word, kinds=("get_ports",)):
     """Names of a [get_ports {...}] word, or None for another kind of word"""
     match = re.fullmatch(r"\[\s*(\w+)\s+(.*)\]", word.strip(), re.S)
+    if match and match.group(1) == "list":
+        names = []
+        for inner in tcl_words(match.group(2)):
+            found = objects(inner, kinds)
+            if found is None:
+                return None
+            names += found
+        return names
     if not match or match.group(1) not in kinds:
         return None
     body = match.group(2).strip()
@@ -248,6 +256,7 @@ def main():
     problems = []
     rows = []
     unchecked = {}
+    aliases = {}
 
     # An undriven port switches at once, as in the timer
     def drive(port, capacitance):
@@ -314,6 +323,17 @@ def main():
             continue
         delays = sdc["delays"].get(name, {})
         arcs = pin.find("timing") if pin is not None else []
+
+        # An output that the view gives as the same signal as another takes that one's arcs
+        same = pin.attributes.get("same_signal", "") if pin is not None else ""
+        if same.startswith("="):
+            other = pins.get(same[1:])
+            if other is None:
+                problems.append(f"{name} is the same signal as {same[1:]}, which is no pin of the view")
+                continue
+            arcs = other.find("timing")
+            same = other.attributes.get("same_signal", "")
+            aliases[name] = other.name()
         checked_arcs = [arc for arc in arcs if arc.attributes.get("timing_type") in
                         ("setup_rising", "hold_rising", "rising_edge")]
         other_arcs = [arc for arc in arcs if arc not in checked_arcs]
@@ -326,6 +346,11 @@ def main():
             reason = "false path"
         elif name in sdc["bounded"]:
             reason = "own path bound"
+        if same in ("0", "1"):
+            reason = f"tied to {same} in the view"
+        elif same and not same.startswith("="):
+            problems.append(f"{name} has same_signal {same}, which is not read")
+            continue
         if reason:
             unchecked.setdefault(reason, []).append(name)
             continue
@@ -400,6 +425,9 @@ def main():
     widths = [max(len(line[column]) for line in lines) for column in range(len(header))]
     for line in lines:
         print("check-budgets: " + "  ".join(value.ljust(width) for value, width in zip(line, widths)).rstrip())
+    if aliases:
+        shown = " ".join(f"{name} ({other})" for name, other in sorted(aliases.items()))
+        print(f"check-budgets: read with the arcs of the pin that the view names as the same signal: {shown}")
     for reason, names in sorted(unchecked.items()):
         shown = sorted({re.sub(r"\[\d+\]$", "[*]", name) for name in names})
         print(f"check-budgets: not checked, {reason}: {' '.join(shown)}")

@@ -50,6 +50,7 @@ run_case budgets_good 0 "mini_block pass" budgets mini_ss.lib mini.func.sdc budg
 run_case budgets_late_output 1 "q clock to output, late misses its budget" budgets bad_late_ss.lib mini.func.sdc late
 run_case budgets_hold 1 "d\[0\] hold misses its budget" budgets bad_hold_ss.lib mini.func.sdc hold
 run_case budgets_no_arc 1 "d\[1\] has no setup_rising arc" budgets bad_no_arc_ss.lib mini.func.sdc no_arc
+run_case budgets_same_signal 1 "q is the same signal as q_missing, which is no pin" budgets bad_same_signal_ss.lib mini.func.sdc same_signal
 run_case budgets_unread_sdc 1 "set_clock_latency is not read" budgets mini_ss.lib bad_unread.func.sdc unread
 run_case budgets_missing_view 1 "FAIL, .*absent_ss.lib" budgets absent_ss.lib mini.func.sdc missing
 
