@@ -113,11 +113,14 @@ def read_lef(path, macro):
 
 
 def read_def(path):
-    """Units, die box and pins: {pin: {"direction", "use", "shapes": [(layer, box)]}} in um"""
+    """Units, die box, pins {pin: {"direction", "use", "shapes": [(layer, box)]}} in um, and special nets"""
     units = None
     die = None
     pins = {}
+    special_nets = set()
     in_pins = False
+    pins_done = False
+    in_special = False
     current = None
     pending = []
 
@@ -137,6 +140,14 @@ def read_def(path):
             words = line.split()
             if not words:
                 continue
+            if pins_done:
+                if words[0] == "SPECIALNETS":
+                    in_special = True
+                elif in_special and words[0] == "END" and words[1:2] == ["SPECIALNETS"]:
+                    break
+                elif in_special and words[0] == "-" and len(words) > 1:
+                    special_nets.add(words[1])
+                continue
             if not in_pins:
                 if words[0] == "UNITS":
                     units = float(words[3])
@@ -149,7 +160,8 @@ def read_def(path):
                     in_pins = True
                 continue
             if words[0] == "END" and words[1:2] == ["PINS"]:
-                break
+                pins_done = True
+                continue
             if words[0] == "-":
                 current = words[1]
                 pins[current] = {"direction": None, "use": "SIGNAL", "shapes": []}
@@ -170,7 +182,7 @@ def read_def(path):
     if not in_pins:
         raise CheckError(f"{path}: no PINS section")
     die = [value / units for value in die]
-    return units, die, pins
+    return units, die, pins, special_nets
 
 
 def inside(inner, outer, tolerance):
@@ -217,7 +229,7 @@ def main():
     try:
         ports = netlist_ports(args.netlist, args.top)
         size, lef_pins = read_lef(args.lef, args.top)
-        units, die, def_pins = read_def(args.def_path)
+        units, die, def_pins, special_nets = read_def(args.def_path)
     except (OSError, CheckError, ValueError, IndexError) as error:
         print(f"check-abstract: FAIL, {error}")
         return 1
@@ -239,9 +251,20 @@ def main():
             problems.append(f"port {name} has no pin in the LEF")
         elif (lef_pins[name]["direction"] or "").lower() != direction:
             problems.append(f"pin {name} is {lef_pins[name]['direction']} in the LEF, {direction} in the netlist")
+    # A grid fed at bumps has its supply nets in the DEF but no supply pins
+    grid_only = []
     for name, pin in sorted(lef_pins.items()):
-        if name not in def_pins and name not in ports:
+        if name in def_pins or name in ports:
+            continue
+        if pin["use"] in ("POWER", "GROUND") and name in special_nets:
+            grid_only.append(name)
+            for layer, box in pin["shapes"]:
+                if not inside(box, outline, tolerance):
+                    problems.append(f"LEF supply pin {name} shape {box} on {layer} leaves the outline")
+        else:
             problems.append(f"LEF pin {name} is neither a port nor a DEF pin")
+    if grid_only:
+        print(f"check-abstract: supply pins of the LEF that the DEF has as special nets without pins: {' '.join(grid_only)}")
 
     # Put every pin shape of the layout on the same layer of the abstract, inside the outline
     compared = 0

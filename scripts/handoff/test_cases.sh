@@ -43,6 +43,7 @@ run_case abstract_good 0 "mini_block pass" abstract mini.lef
 run_case abstract_size 1 "LEF size .* differs from the DEF die" abstract bad_size.lef
 run_case abstract_missing_pin 1 "port scan_en has no pin in the LEF" abstract bad_missing_pin.lef
 run_case abstract_layer 1 "pin d\[1\] is on \['M6'\] in the LEF, \['M4'\] in the DEF" abstract bad_layer.lef
+run_case abstract_supply 1 "LEF pin VSS is neither a port nor a DEF pin" abstract bad_supply.lef
 run_case abstract_outside 1 "LEF pin q shape .* leaves the outline" abstract bad_outside.lef
 
 # Timing view against the budgets
