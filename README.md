@@ -167,10 +167,11 @@ every testbench run passed with it.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: sign-off lock, design, bench, coverage and mutants; model tests; both levels to GDS; the flow results against `signoff/pending`; the floorplan check; equivalence; scan shift and four-state runs; early sign-off of both levels |
+| `make test` | the CI checks: sign-off lock, design, bench, coverage and mutants; model tests; both levels to GDS; the flow results against `signoff/pending`; the hand-off checks on their small cases; the floorplan check; equivalence; scan shift and four-state runs; early sign-off of both levels |
 | `make tb-run` | the twelve testbench runs |
 | `make model-tests` | the reference model's own tests |
 | `make flow` | both levels to GDS, with the slice's views, the layout pictures and the top's bump list |
+| `make handoff` | the views for chip integration of both levels, from the final layouts, with their checks (`doc/integration.rst`, Hand-off views) |
 | `make equivalence` | the final netlists of both levels against the RTL |
 | `make scan-shift`, `make four-state` | shift through every chain, and the reset run in four states, on the final netlists |
 | `make flat-timing` | both levels timed flat, both modes at SS and FF |
