@@ -324,9 +324,11 @@ def main():
         delays = sdc["delays"].get(name, {})
         arcs = pin.find("timing") if pin is not None else []
 
-        # An output that the view gives as the same signal as another takes that one's arcs
-        same = pin.attributes.get("same_signal", "") if pin is not None else ""
-        if same.startswith("="):
+        # An output without arcs of its own that the view gives as the same
+        # signal as another, or as its inverse, takes that one's arcs. Both
+        # edges are read, so the inversion changes no figure.
+        same = pin.attributes.get("same_signal", "") if pin is not None and not arcs else ""
+        if same[:1] in ("=", "!"):
             other = pins.get(same[1:])
             if other is None:
                 problems.append(f"{name} is the same signal as {same[1:]}, which is no pin of the view")
@@ -348,7 +350,7 @@ def main():
             reason = "own path bound"
         if same in ("0", "1"):
             reason = f"tied to {same} in the view"
-        elif same and not same.startswith("="):
+        elif same and same[:1] not in ("=", "!"):
             problems.append(f"{name} has same_signal {same}, which is not read")
             continue
         if reason:

@@ -1,4 +1,4 @@
-/* Timing view that gives q as the same signal as a pin it does not have */
+/* Timing view that gives q, without arcs, as the same signal as a pin it does not have */
 library (mini_block_ss) {
   delay_model : table_lookup;
   capacitive_load_unit (1,fF);
@@ -126,43 +126,6 @@ library (mini_block_ss) {
       direction : output;
       same_signal : "=q_missing";
       capacitance : 0.5;
-      timing() {
-        related_pin : "clk";
-        timing_type : rising_edge;
-        sdf_cond : "1'b1";
-        cell_rise(template_2) {
- values("250.0,260.0",\
- "254.0,264.0");
-        }
-        rise_transition(template_3) {
- values("8,20");
-        }
-        cell_fall(template_2) {
- values("245.0,255.0",\
- "249.0,259.0");
-        }
-        fall_transition(template_3) {
- values("8,20");
-        }
-      }
-      timing() {
-        related_pin : "clk";
-        timing_type : rising_edge;
-        cell_rise(template_2) {
- values("300.0,310.0",\
- "304.0,314.0");
-        }
-        rise_transition(template_3) {
- values("8,20");
-        }
-        cell_fall(template_2) {
- values("295.0,305.0",\
- "299.0,309.0");
-        }
-        fall_transition(template_3) {
- values("8,20");
-        }
-      }
     }
   }
 }
