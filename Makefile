@@ -17,6 +17,7 @@ include scripts/scan/scan.mk
 include scripts/four_state/four_state.mk
 include scripts/flat_timing/flat_timing.mk
 include scripts/power/power.mk
+include scripts/ir_top/ir_top.mk
 
 SIGNOFF_JOBS ?= 4
 
@@ -33,6 +34,7 @@ help:
 	@echo "make four-state       no control output unknown after reset, both final netlists"
 	@echo "make flat-timing      both levels timed flat, both modes at SS and FF"
 	@echo "make ir-maps          pictures of the sign-off's static drop, both levels"
+	@echo "make ir-top           the top's static drop with the slices' own current spread"
 	@echo "make power-ratio      idle against full-load standard-cell power, final netlists"
 	@echo "make vt-share         SLVT share of the final netlists"
 	@echo "make layout-figures   utilization, keep-outs, clock skew and insertion delay"
