@@ -147,6 +147,7 @@ def spread_points(size, location, orient, step=SPREAD_STEP):
 
 def instance_points(components, masters, power, supply, skip_masters, where):
     """Place and current of every loaded instance, larger ones spread over their outline"""
+    small_x, small_y, small_current, small_owner = [], [], [], []
     xs, ys, currents, owners = [], [], [], []
     found = set()
     unplaced = []
@@ -163,6 +164,15 @@ def instance_points(components, masters, power, supply, skip_masters, where):
         master = masters.get(component["master"])
         if master is None:
             raise InputError(f"{where}: no LEF gives the size of {component['master']} ({component['name']})")
+        width, height = master["size"]
+        if width <= SPREAD_STEP and height <= SPREAD_STEP:
+            if component["orient"] in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            small_x.append(component["location"][0] + width / 2)
+            small_y.append(component["location"][1] + height / 2)
+            small_current.append(watts / supply)
+            small_owner.append(index)
+            continue
         points = spread_points(master["size"], component["location"], component["orient"])
         xs.append(points[:, 0])
         ys.append(points[:, 1])
@@ -174,9 +184,11 @@ def instance_points(components, masters, power, supply, skip_masters, where):
                          f"{sum(power[name] for name in missing) * 1000:.3f} mW (first {missing[0]})")
     if unplaced:
         raise InputError(f"{where}: {len(unplaced)} loaded instances are not placed (first {unplaced[0]})")
-    if not xs:
-        return np.zeros(0), np.zeros(0), np.zeros(0), np.zeros(0, np.int64)
-    return np.concatenate(xs), np.concatenate(ys), np.concatenate(currents), np.concatenate(owners)
+    large = np.zeros(len(small_x) + sum(len(x) for x in xs), bool)
+    large[len(small_x):] = True
+    return (np.concatenate([np.array(small_x, float)] + xs), np.concatenate([np.array(small_y, float)] + ys),
+            np.concatenate([np.array(small_current, float)] + currents),
+            np.concatenate([np.array(small_owner, np.int64)] + owners), large)
 
 
 def nearest_rects(x, y, rects):
@@ -198,7 +210,7 @@ def slice_shares(slice_lef, slice_def, masters, slice_power, nets, pin_layer, su
             raise InputError(f"slice LEF: no {pin_layer} shape of pin {net}")
         pins[net] = np.array([shape[1:] for shape in shapes])
     origin = slice_def["die"][:2]
-    x, y, current, _ = instance_points(slice_def["components"], masters, slice_power, supply, set(), "slice DEF")
+    x, y, current, _, _ = instance_points(slice_def["components"], masters, slice_power, supply, set(), "slice DEF")
     x = x - origin[0]
     y = y - origin[1]
     total = current.sum()
@@ -362,11 +374,8 @@ def run(args):
                 f"drawn as the slice's own {slice_total_w * 1000:.3f} mW")
 
     # Loads of the top's own instances
-    top_x, top_y, top_current, top_owner = instance_points(
+    top_x, top_y, top_current, top_owner, macro_point = instance_points(
         top["components"], masters, top_power, supply, {args.slice_cell}, "top DEF")
-    macro_point = np.array([
-        masters[top["components"][owner]["master"]]["size"][0] > SPREAD_STEP
-        or masters[top["components"][owner]["master"]]["size"][1] > SPREAD_STEP for owner in top_owner], bool)
 
     os.makedirs(args.out, exist_ok=True)
     results = {}

@@ -301,7 +301,7 @@ def read_def(path, nets, tech_layers, tech_vias):
                 current_net = None
                 continue
             text = stripped[:-1].strip() if stripped.endswith(";") else stripped
-            if text.startswith("+ USE") or text.startswith("+ SOURCE") or text.startswith("+ WEIGHT"):
+            if text.startswith(("+ USE", "+ SOURCE", "+ WEIGHT", "(")):
                 pass
             elif text:
                 read_element(text, current_net, result, number, path)
