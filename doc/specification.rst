@@ -1482,9 +1482,9 @@ grid, as one instance power (``psm::set_inst_power`` with 0.181 W for each
 of ``u_slice0`` to ``u_slice3`` in run top-21), so its top figure at a slice
 is the drop of a whole slice's current through the grid around one point.
 That figure is listed with a reason starting 'tool:'. The top's share at
-the slices' pins needs the project's own check, which spreads each slice's
-current over its supply pins as the slice's own run draws it. That check is
-not written yet and is listed too.
+the slices' pins is judged by the project's own check, ``make ir-top``, which
+spreads each slice's current over its supply pins as the slice's own run
+draws it (``scripts/ir_top/README.rst``).
 
 Peak power comes from the sustained run (``+test=workload``), in which all
 eight lanes take random keys every cycle while the engine inserts and deletes

@@ -162,6 +162,8 @@ every testbench run passed with it.
   versions, and which tool runs each step, are in `tools/README.rst`.
 - ImageMagick's `convert` for `make doc-images`, and Pillow in the system
   Python 3 for `make ir-maps` (`python3 -m pip install pillow`).
+- SciPy and Pillow in the system Python 3 for `make ir-top`
+  (`python3 -m pip install scipy pillow`).
 
 ## How to run
 
@@ -175,6 +177,7 @@ every testbench run passed with it.
 | `make scan-shift`, `make four-state` | shift through every chain, and the reset run in four states, on the final netlists |
 | `make flat-timing` | both levels timed flat, both modes at SS and FF |
 | `make power-ratio`, `make vt-share`, `make layout-figures`, `make ir-maps` | idle power ratio, SLVT share, utilization, keep-outs, skew and insertion delay, and the drop maps |
+| `make ir-top` | the top's static drop with each slice's current spread over its pins as its own sign-off draws it (`scripts/ir_top/README.rst`) |
 | `make signoff` | the whole sign-off, slice first |
 
 `build/` holds everything generated. Make it a link to a scratch folder if
