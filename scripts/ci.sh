@@ -57,6 +57,10 @@ step "function checks started beside the layout flow"
   keep model make --no-print-directory model-tests
 ) &
 
+# The top's drop check on its small cases, good and bad
+step "top drop check cases"
+run ir-top-test make --no-print-directory ir-top-test
+
 # Layout at full size to GDS
 step "layout flow of both levels"
 run flow make --no-print-directory flow

@@ -5,6 +5,10 @@ import numpy as np
 import layout
 from ir_map import EMPTY, Picture, bin_max, drop_colours
 
+# Bins along the die's long side. Over a slice the nodes lie on its pins and
+# straps, 5.4 um apart a net, and finer bins leave empty rows between them.
+MOST_BINS = 140
+
 
 def drop_map(net, result, top, slices, masters, slice_cell, limit_v, supply, path):
     """Largest drop in each bin of the die, with the slices outlined and the worst node ringed"""
@@ -17,8 +21,10 @@ def drop_map(net, result, top, slices, masters, slice_cell, limit_v, supply, pat
 
     picture = Picture(top["die"], f"{net} static drop of the top's grid, slices drawn at their pins")
     top_mv = max(limit_mv, worst_mv)
-    grid = bin_max(network.x[solved], network.y[solved], drop_mv[solved], top["die"],
-                   picture.shape(int(solved.sum())))
+    shape = picture.shape(int(solved.sum()))
+    scale = min(1.0, MOST_BINS / max(shape))
+    shape = (max(1, round(shape[0] * scale)), max(1, round(shape[1] * scale)))
+    grid = bin_max(network.x[solved], network.y[solved], drop_mv[solved], top["die"], shape)
     rgb = drop_colours(np.nan_to_num(grid), limit_mv, top_mv)
     rgb[np.isnan(grid)] = EMPTY
     picture.paste(rgb)

@@ -169,7 +169,7 @@ every testbench run passed with it.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: sign-off lock, design, bench, coverage and mutants; model tests; both levels to GDS; the flow results against `signoff/pending`; the floorplan check; equivalence; scan shift and four-state runs; early sign-off of both levels |
+| `make test` | the CI checks: sign-off lock, design, bench, coverage and mutants; model tests; the top drop check's small cases; both levels to GDS; the flow results against `signoff/pending`; the floorplan check; equivalence; scan shift and four-state runs; early sign-off of both levels |
 | `make tb-run` | the twelve testbench runs |
 | `make model-tests` | the reference model's own tests |
 | `make flow` | both levels to GDS, with the slice's views, the layout pictures and the top's bump list |
