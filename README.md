@@ -125,7 +125,9 @@ Known weaknesses, not yet covered by a failing check:
   Mutants that no test can catch below, so they stay survivors;
 - the sign-off's IR analysis draws each slice's current at one node at the
   slice's centre, fed along the slice's M6 pin stripes, which is where the
-  top's worst drop lies; the drop maps show it.
+  top's worst drop lies; the drop maps show it. `make ir-top` spreads each
+  slice's current over its pins instead, and its figure is in
+  `signoff/pending`.
 
 ## Mutants that no test can catch
 
