@@ -125,7 +125,9 @@ Known weaknesses, not yet covered by a failing check:
   Mutants that no test can catch below, so they stay survivors;
 - the sign-off's IR analysis draws each slice's current at one node at the
   slice's centre, fed along the slice's M6 pin stripes, which is where the
-  top's worst drop lies; the drop maps show it.
+  top's worst drop lies; the drop maps show it. `make ir-top` spreads each
+  slice's current over its pins instead, and its figure is in
+  `signoff/pending`.
 
 ## Mutants that no test can catch
 
@@ -162,12 +164,14 @@ every testbench run passed with it.
   versions, and which tool runs each step, are in `tools/README.rst`.
 - ImageMagick's `convert` for `make doc-images`, and Pillow in the system
   Python 3 for `make ir-maps` (`python3 -m pip install pillow`).
+- SciPy and Pillow in the system Python 3 for `make ir-top`
+  (`python3 -m pip install scipy pillow`).
 
 ## How to run
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: sign-off lock, design, bench, coverage and mutants; model tests; both levels to GDS; the flow results against `signoff/pending`; the hand-off checks on their small cases; the floorplan check; equivalence; scan shift and four-state runs; early sign-off of both levels |
+| `make test` | the CI checks: sign-off lock, design, bench, coverage and mutants; model tests; the top drop check's and the hand-off checks' small cases; both levels to GDS; the flow results against `signoff/pending`; the floorplan check; equivalence; scan shift and four-state runs; early sign-off of both levels |
 | `make tb-run` | the twelve testbench runs |
 | `make model-tests` | the reference model's own tests |
 | `make flow` | both levels to GDS, with the slice's views, the layout pictures and the top's bump list |
@@ -176,6 +180,7 @@ every testbench run passed with it.
 | `make scan-shift`, `make four-state` | shift through every chain, and the reset run in four states, on the final netlists |
 | `make flat-timing` | both levels timed flat, both modes at SS and FF |
 | `make power-ratio`, `make vt-share`, `make layout-figures`, `make ir-maps` | idle power ratio, SLVT share, utilization, keep-outs, skew and insertion delay, and the drop maps |
+| `make ir-top` | the top's static drop with each slice's current spread over its pins as its own sign-off draws it (`scripts/ir_top/README.rst`) |
 | `make signoff` | the whole sign-off, slice first |
 
 `build/` holds everything generated. Make it a link to a scratch folder if
