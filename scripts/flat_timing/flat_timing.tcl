@@ -184,9 +184,10 @@ if {[llength $problems]} {
     finish
 }
 
-# Read the parasitics of both levels, each slice copy from the slice's file
-set top_spef [setting FLAT_TOP_SPEF]
-set slice_spef [setting FLAT_SLICE_SPEF]
+# Read the corner's parasitics of both levels, each slice copy from the
+# slice's file. A corner reads only its own files, never another corner's.
+set top_spef [setting FLAT_TOP_SPEF_$tag]
+set slice_spef [setting FLAT_SLICE_SPEF_$tag]
 proc read_parasitics {} {
     read_spef $::top_spef
     foreach slice $::slices {
@@ -195,22 +196,48 @@ proc read_parasitics {} {
 }
 
 if {$stage eq "final"} {
-    foreach file [list $top_spef $slice_spef] {
-        if {$file eq "" || ![file exists $file]} {
-            problem "missing parasitics '$file'"
+    foreach level {top slice} file [list $top_spef $slice_spef] {
+        if {$file eq "" || ![file isfile $file]} {
+            problem "missing $corner parasitics of the $level '$file' (FLAT_[string toupper $level]_SPEF_$tag)"
         }
     }
     if {[llength $problems]} {
         finish
+    }
+    foreach level {top slice} file [list $top_spef $slice_spef] {
+        record ${level}_parasitics $file
+        record ${level}_parasitics_bytes [file size $file]
+        record ${level}_parasitics_md5 [lindex [exec md5sum $file] 0]
     }
     puts "flat_timing: reading $top_spef, and $slice_spef for [join $slices {, }]"
     if {[catch read_parasitics message]} {
         problem "read_spef failed ($message)"
         finish
     }
-    record parasitics "$top_spef $slice_spef"
 } else {
-    record parasitics none
+    record top_parasitics none
+    record slice_parasitics none
+}
+
+# Hide the slices' registers from the clock while the constraints are read.
+# The port budgets then count from the mean arrival over the top's own
+# registers, as in the sign-off, which times the slices by their views.
+set slice_entries {}
+foreach slice $slices {
+    foreach boundary [get_pins $slice/*] {
+        if {[get_property $boundary direction] ne "input"} {
+            continue
+        }
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $boundary]]] {
+            if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+                lappend slice_entries $pin
+            }
+        }
+    }
+}
+record slice_entry_pins [llength $slice_entries]
+if {[llength $slice_entries]} {
+    set_disable_timing $slice_entries
 }
 
 # Read the mode's constraints with the test ports held, as the top's layout
@@ -228,6 +255,41 @@ if {$clocks eq "propagated"} {
     set_propagated_clock [all_clocks]
 }
 record clocks $clocks
+
+# Compare the top's mean arrival with the mean over both levels
+set has_mean [llength [info commands mean_clock_arrival]]
+set clock_names [lmap clock [all_clocks] {get_name $clock}]
+foreach name $clock_names {
+    record ${name}_mean_top_ps [expr {$has_mean ? [format %.2f [mean_clock_arrival $name]] : "none"}]
+}
+if {[llength $slice_entries]} {
+    unset_disable_timing $slice_entries
+}
+foreach name $clock_names {
+    record ${name}_mean_both_ps [expr {$has_mean ? [format %.2f [mean_clock_arrival $name]] : "none"}]
+}
+
+# List the registers that the port budgets count from. None may lie in a slice.
+write_sdc $out_dir/constraints.sdc
+set references {}
+set channel [open $out_dir/constraints.sdc]
+while {[gets $channel line] >= 0} {
+    if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(\S+)\}\]} $line -> direction name pin]} {
+        dict set references $name $pin 1
+    }
+}
+close $channel
+foreach name $clock_names {
+    set pins [expr {[dict exists $references $name] ? [dict keys [dict get $references $name]] : {}}]
+    record ${name}_reference [expr {[llength $pins] ? [join $pins " "] : "none"}]
+    foreach pin $pins {
+        foreach slice $slices {
+            if {[string match $slice/* $pin]} {
+                problem "port budgets of $name count from $pin, a register of $slice"
+            }
+        }
+    }
+}
 
 # Read the parasitics again, because the loads that the constraints set
 # after the first reading are not timed until then.
@@ -279,6 +341,17 @@ if {$stage eq "final"} {
     }
 }
 
+# Pick the path of least slack, one path per group being given
+proc worst_path {paths} {
+    set worst [lindex $paths 0]
+    foreach path $paths {
+        if {[get_property $path slack] < [get_property $worst slack]} {
+            set worst $path
+        }
+    }
+    return $worst
+}
+
 # Time the whole design
 puts "flat_timing: timing"
 set unset_slack 1e20
@@ -291,6 +364,9 @@ foreach {side name} {max setup min hold} {
     }
     record ${name}_wns_ps [format %.2f $slack]
     record ${name}_tns_ps [format %.2f [total_negative_slack -$side]]
+    set worst [worst_path [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1]]
+    record ${name}_from [get_full_name [get_property $worst startpoint]]
+    record ${name}_to [get_full_name [get_property $worst endpoint]]
     if {$slack < 0} {
         problem "$name slack [format %.2f $slack] ps"
     }
@@ -342,12 +418,7 @@ foreach {crossing from to} $crossings {
             record ${key}_ps none
             continue
         }
-        set worst [lindex $ends 0]
-        foreach end $ends {
-            if {[get_property $end slack] < [get_property $worst slack]} {
-                set worst $end
-            }
-        }
+        set worst [worst_path $ends]
         record ${key}_ps [format %.2f [get_property $worst slack]]
         record ${key}_from [get_full_name [get_property $worst startpoint]]
         record ${key}_to [get_full_name [get_property $worst endpoint]]

@@ -36,6 +36,13 @@ export FLAT_TOP=fle_top
 export FLAT_NETLISTS=$netlists
 export FLAT_SLICE_INSTANCES="u_slice0 u_slice1 u_slice2 u_slice3"
 
+# Take each corner's parasitics from the sign-off's own extraction
+parasitics=build/signoff
+export FLAT_TOP_SPEF_SS=${FLAT_TOP_SPEF_SS:-$parasitics/fle_top/parasitics/SS.spef}
+export FLAT_TOP_SPEF_FF=${FLAT_TOP_SPEF_FF:-$parasitics/fle_top/parasitics/FF.spef}
+export FLAT_SLICE_SPEF_SS=${FLAT_SLICE_SPEF_SS:-$parasitics/fle_slice/parasitics/SS.spef}
+export FLAT_SLICE_SPEF_FF=${FLAT_SLICE_SPEF_FF:-$parasitics/fle_slice/parasitics/FF.spef}
+
 sessions=()
 for mode in func shift; do
   for corner in slow fast; do
@@ -50,11 +57,6 @@ run_session() {
   export FLAT_CORNER=${session#*_}
   export FLAT_SDC=constraints/fle_top.$FLAT_MODE.sdc
   export FLAT_OUT=$out_dir/$session
-  # The platform has one set of extraction rules, so both corners read the same parasitics
-  if [ "$FLAT_STAGE" = final ]; then
-    export FLAT_TOP_SPEF=build/fle_top/final.spef
-    export FLAT_SLICE_SPEF=build/fle_slice/final.spef
-  fi
   rm -rf "$FLAT_OUT"
   mkdir -p "$FLAT_OUT"
   timeout "$limit" bash -c "$FLAT_SESSION"

@@ -35,7 +35,11 @@ def main():
     out_dir, sessions = sys.argv[1], sys.argv[2:]
     failed = []
     rows = []
+    worst = []
     paths = []
+    inputs = []
+    budgets = []
+    checksums = {}
     stages = set()
 
     for session in sessions:
@@ -56,12 +60,32 @@ def main():
             reasons = values["problem"] or [f"exit {code}, status {status}"]
             failed.extend(f"{session}: {reason}" for reason in reasons)
             status = "fail"
-        stages.add((values.get("stage", "?"), values.get("clocks", "?")))
+        if "clocks" in values:
+            stages.add((values.get("stage", "?"), values["clocks"]))
+
+        # Note the files read and the reference of the port budgets
+        for level in ("top", "slice"):
+            path = values.get(f"{level}_parasitics", "-")
+            checksum = values.get(f"{level}_parasitics_md5")
+            inputs.append(f"{session} {level}: {path}" + (f" (md5 {checksum})" if checksum else ""))
+            if checksum:
+                checksums.setdefault(level, {}).setdefault(checksum, set()).add(values.get("corner", "?"))
+        for key, value in values.items():
+            if key.endswith("_reference"):
+                clock = key[: -len("_reference")]
+                budgets.append(
+                    f"{session} {clock}: {value}, top mean {values.get(f'{clock}_mean_top_ps', '-')} ps, "
+                    f"both levels {values.get(f'{clock}_mean_both_ps', '-')} ps")
 
         # Pick the slacks of the table, and the worst crossing paths
         row = [session]
-        for key in ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps"):
+        for key in ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps"):
             row.append(values.get(key, "-"))
+        for side in ("setup", "hold"):
+            if f"{side}_from" in values:
+                worst.append(
+                    f"{session} {side} {values[f'{side}_wns_ps']} ps: "
+                    f"{values[f'{side}_from']} -> {values[f'{side}_to']}")
         for key, label in CROSSINGS:
             setup = values.get(f"{key}_setup_ps", "-")
             hold = values.get(f"{key}_hold_ps", "-")
@@ -74,7 +98,7 @@ def main():
         row.append(status)
         rows.append(row)
 
-    header = ["session", "setup WNS", "setup TNS", "hold WNS"]
+    header = ["session", "setup WNS", "setup TNS", "hold WNS", "hold TNS"]
     header += [f"{label} (setup / hold)" for _, label in CROSSINGS]
     header.append("status")
     widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
@@ -87,8 +111,21 @@ def main():
     for row in [header] + rows:
         lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
     lines.append("")
+    lines.append("Worst paths:")
+    lines.extend(f"  {path}" for path in worst)
+    lines.append("")
     lines.append("Worst paths across the slice boundary:")
     lines.extend(f"  {path}" for path in paths)
+    lines.append("")
+    lines.append("Parasitics read:")
+    lines.extend(f"  {line}" for line in inputs)
+    for level, files in sorted(checksums.items()):
+        for corners in files.values():
+            if len(corners) > 1:
+                lines.append(f"  The {level}'s files of the {' and '.join(sorted(corners))} corners are identical.")
+    lines.append("")
+    lines.append("Port budgets count from:")
+    lines.extend(f"  {line}" for line in budgets)
     if failed:
         lines.append("")
         lines.append("Failures:")
