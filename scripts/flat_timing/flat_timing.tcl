@@ -257,17 +257,22 @@ if {$clocks eq "propagated"} {
 record clocks $clocks
 
 # Compare the top's mean arrival with the mean over both levels
-set has_mean [llength [info commands mean_clock_arrival]]
-set clock_names [lmap clock [all_clocks] {get_name $clock}]
-foreach name $clock_names {
-    record ${name}_mean_top_ps [expr {$has_mean ? [format %.2f [mean_clock_arrival $name]] : "none"}]
+proc record_means {levels} {
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set mean none
+        if {[llength [info commands mean_clock_arrival]]} {
+            set mean [format %.2f [mean_clock_arrival $name]]
+        }
+        record ${name}_mean_${levels}_ps $mean
+    }
 }
+
+record_means top
 if {[llength $slice_entries]} {
     unset_disable_timing $slice_entries
 }
-foreach name $clock_names {
-    record ${name}_mean_both_ps [expr {$has_mean ? [format %.2f [mean_clock_arrival $name]] : "none"}]
-}
+record_means both
 
 # List the registers that the port budgets count from. None may lie in a slice.
 write_sdc $out_dir/constraints.sdc
@@ -279,7 +284,7 @@ while {[gets $channel line] >= 0} {
     }
 }
 close $channel
-foreach name $clock_names {
+foreach name [lmap clock [all_clocks] {get_name $clock}] {
     set pins [expr {[dict exists $references $name] ? [dict keys [dict get $references $name]] : {}}]
     record ${name}_reference [expr {[llength $pins] ? [join $pins " "] : "none"}]
     foreach pin $pins {

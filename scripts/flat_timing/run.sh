@@ -7,8 +7,10 @@ cd "$(dirname "$0")/../.."
 out_dir=${FLAT_DIR:-build/flat_timing}
 
 # Take the routed netlists once both levels have them
+top_netlist=${FLAT_TOP_NETLIST:-build/fle_top/final.v}
+slice_netlist=${FLAT_SLICE_NETLIST:-build/fle_slice/final.v}
 if [ -z "${FLAT_STAGE:-}" ]; then
-  if [ -f build/fle_top/final.v ] && [ -f build/fle_slice/final.v ]; then
+  if [ -f "$top_netlist" ] && [ -f "$slice_netlist" ]; then
     FLAT_STAGE=final
   else
     FLAT_STAGE=placed
@@ -16,12 +18,10 @@ if [ -z "${FLAT_STAGE:-}" ]; then
 fi
 case $FLAT_STAGE in
   final)
-    netlists="build/fle_top/final.v build/fle_slice/final.v"
-    jobs=${FLAT_JOBS:-2}
+    netlists="$top_netlist $slice_netlist"
     ;;
   placed)
     netlists="build/netlists/fle_top/5_placed.v build/netlists/fle_slice/5_placed.v"
-    jobs=${FLAT_JOBS:-4}
     echo "flat-timing: placed netlists without parasitics and with ideal clocks, an estimate only"
     ;;
   *)
@@ -31,6 +31,7 @@ case $FLAT_STAGE in
 esac
 
 export FLAT_STAGE
+jobs=${FLAT_JOBS:-4}
 limit=${FLAT_TIMEOUT:-1800}
 export FLAT_TOP=fle_top
 export FLAT_NETLISTS=$netlists
