@@ -7,8 +7,10 @@ cd "$(dirname "$0")/../.."
 out_dir=${FLAT_DIR:-build/flat_timing}
 
 # Take the routed netlists once both levels have them
+top_netlist=${FLAT_TOP_NETLIST:-build/fle_top/final.v}
+slice_netlist=${FLAT_SLICE_NETLIST:-build/fle_slice/final.v}
 if [ -z "${FLAT_STAGE:-}" ]; then
-  if [ -f build/fle_top/final.v ] && [ -f build/fle_slice/final.v ]; then
+  if [ -f "$top_netlist" ] && [ -f "$slice_netlist" ]; then
     FLAT_STAGE=final
   else
     FLAT_STAGE=placed
@@ -16,12 +18,10 @@ if [ -z "${FLAT_STAGE:-}" ]; then
 fi
 case $FLAT_STAGE in
   final)
-    netlists="build/fle_top/final.v build/fle_slice/final.v"
-    jobs=${FLAT_JOBS:-2}
+    netlists="$top_netlist $slice_netlist"
     ;;
   placed)
     netlists="build/netlists/fle_top/5_placed.v build/netlists/fle_slice/5_placed.v"
-    jobs=${FLAT_JOBS:-4}
     echo "flat-timing: placed netlists without parasitics and with ideal clocks, an estimate only"
     ;;
   *)
@@ -31,10 +31,18 @@ case $FLAT_STAGE in
 esac
 
 export FLAT_STAGE
+jobs=${FLAT_JOBS:-4}
 limit=${FLAT_TIMEOUT:-1800}
 export FLAT_TOP=fle_top
 export FLAT_NETLISTS=$netlists
 export FLAT_SLICE_INSTANCES="u_slice0 u_slice1 u_slice2 u_slice3"
+
+# Take each corner's parasitics from the sign-off's own extraction
+parasitics=build/signoff
+export FLAT_TOP_SPEF_SS=${FLAT_TOP_SPEF_SS:-$parasitics/fle_top/parasitics/SS.spef}
+export FLAT_TOP_SPEF_FF=${FLAT_TOP_SPEF_FF:-$parasitics/fle_top/parasitics/FF.spef}
+export FLAT_SLICE_SPEF_SS=${FLAT_SLICE_SPEF_SS:-$parasitics/fle_slice/parasitics/SS.spef}
+export FLAT_SLICE_SPEF_FF=${FLAT_SLICE_SPEF_FF:-$parasitics/fle_slice/parasitics/FF.spef}
 
 sessions=()
 for mode in func shift; do
@@ -50,11 +58,6 @@ run_session() {
   export FLAT_CORNER=${session#*_}
   export FLAT_SDC=constraints/fle_top.$FLAT_MODE.sdc
   export FLAT_OUT=$out_dir/$session
-  # The platform has one set of extraction rules, so both corners read the same parasitics
-  if [ "$FLAT_STAGE" = final ]; then
-    export FLAT_TOP_SPEF=build/fle_top/final.spef
-    export FLAT_SLICE_SPEF=build/fle_slice/final.spef
-  fi
   rm -rf "$FLAT_OUT"
   mkdir -p "$FLAT_OUT"
   timeout "$limit" bash -c "$FLAT_SESSION"
