@@ -1050,8 +1050,8 @@ because it knows every flow before a rebuild. To rebuild, you:
 Each insert then raises its chosen counter to 1 or 3 and the others to 9 or
 more, so each flow lands in its chosen bucket and no resident moves. The
 model's ``preset`` test rebuilt a slice in this way under 20 seed sets, and
-all 2,048 flows were stored and found in every one. An unchosen bucket that
-more than six flows hash to would reach 15 and refuse with COUNTER_FULL. That
+all 2,048 flows were stored and found in every one. An unchosen bucket starts
+at 8, so it takes seven flows and refuses the eighth with COUNTER_FULL. That
 did not happen in those runs.
 
 A slice therefore holds 2,048 flows through the rebuild rule, and that is its
@@ -1346,7 +1346,8 @@ other. The pairs of slices 1 and 2 stand 57.5 um further out, so that the
 update engine has 200.6 um between the two middle locators. At the quarter
 points the middle locators stood 90 um apart, and the engine's logic, about
 190 um wide, lay across both columns (run top-16). The locators stand 24 um
-above the slices and 4.32 um below the north edge, and the north strip is
+above the slices and 6.71 um below the north edge (4.32 um on the frozen
+outline), and the north strip is
 195.2 um tall. The locators block M1 to M4 across their columns, so the
 channel under them carries the engine's buses along the strip on M2, M4 and
 M6. With 4.32 um there, 5,251 nets had to cross the two locator columns
@@ -1381,7 +1382,7 @@ the channel under the locators (run top-17).
      - about 931 x 383 um
      - about 2.43
    * - slice with a south strip (203.31 x 193.86 um), run top-25
-     - 215.244 um, 11.934 um
+     - 215.136 um, 11.826 um
      - 853.038 x 399.87 um (341,104 um2)
      - 2.13
 
@@ -1413,17 +1414,18 @@ Pins are placed by edge:
    * - south
      - key lanes under their slice, ``core_clk`` at the centre
      - key lanes (lane 0 in the west half, lane 1 in the east half),
-       ``core_clk``, ``scan_en`` and ``test_mode`` at the centre
+       ``core_clk``, ``scan_en``, ``test_mode`` and the eight scan chains'
+       ``scan_in`` and ``scan_out`` at the centre
    * - north
      - result lanes above their slice
      - results of lane 0 at the west end and lane 1 at the east end,
        ``upd_``, ``seed_value`` and ``core_srst_n`` between them
    * - west
      - configuration stream, resets, test ports
-     - scan chains 0 to 3
+     -
    * - east
      -
-     - scan chains 4 to 7
+     -
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -1681,7 +1683,7 @@ the placed slice (``flow/README.rst``) and the placed top
      - 1,099 or 1,100 each
    * - 32 to 34
      - the top's own ``core_clk`` registers
-     - 4,824, 4,825 and 4,825
+     - 4,827, 4,827 and 4,828 (top-26)
    * - 35
      - the top's ``cfg_clk`` registers
      - 1,550
