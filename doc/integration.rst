@@ -485,11 +485,11 @@ block's mean insertion delay. The top does the same for each slice, whose
 clock pin gets its edge 322.1 ps (the slice's own mean, slice-16) before the
 top's mean.
 
-In the layout of run top-26 the global route put the mean arrival of
-``core_clk`` at the top's registers 648.3 ps after the pin, at the slow
-corner and on its own wire estimates. That figure has not been measured on
-the extracted final layout, and the mean arrival of ``cfg_clk`` has not been
-measured at all.
+On the final layout of run top-26, with the sign-off's extraction, the mean
+arrival at the top's own registers is 613.4 ps after the pin for
+``core_clk`` and 385.9 ps for ``cfg_clk`` at the slow corner, and 364.9 ps
+and 241.3 ps at the fast corner (``make flat-timing``). The global route's
+own estimate had put the ``core_clk`` mean at 648.3 ps.
 
 Port budgets
 ------------

@@ -1262,7 +1262,8 @@ sustained run (``+test=workload``), which prints the idle window
 netlists of top-20, before the top had any gate, it was 16.76%. On the
 synthesized top with the slice's final netlist, which leaves out parasitics
 and the clock trees, it was 15.38% before the top's gates and 4.71% with them.
-The final netlists with the top's gates have not been measured yet.
+On the final netlists of top-26, with the top's gates, extracted parasitics
+and both clock trees, it is 5.68% (11.93 of 210.06 mW at SS).
 
 Floorplan
 ---------
@@ -1485,7 +1486,7 @@ slice drops 0.52% on either rail (sign-off's ir check on slice-14).
 
 The sign-off command draws each slice's current at one node of the top's
 grid, as one instance power (``psm::set_inst_power`` with 0.181 W for each
-of ``u_slice0`` to ``u_slice3`` in run top-21), so its top figure at a slice
+of ``u_slice0`` to ``u_slice3`` in run top-21, and 0.1787 W in run top-27), so its top figure at a slice
 is the drop of a whole slice's current through the grid around one point.
 That figure is listed with a reason starting 'tool:'. The top's share at
 the slices' pins is judged by the project's own check, ``make ir-top``, which
