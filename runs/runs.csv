@@ -40,4 +40,4 @@ slice-16,2026-12-23,fle_slice,routed,6.5,0.0,10.5,3420,0,31905,7013
 top-24,2026-12-23,fle_top,global route (stopped),,,,162792,,,
 top-24a,2026-12-23,fle_top,global route (stopped),,,,165543,,,
 top-25,2026-12-23,fle_top,routed,-29.3,-108.9,10.3,6741,0,200896,20769
-top-26,2026-12-24,fle_top,routed,-1.7,-2.6,10.8,4304,0,,
+top-26,2026-12-24,fle_top,routed,-1.7,-2.6,10.8,4304,0,200197,14222

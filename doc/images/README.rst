@@ -4,9 +4,14 @@ Layout pictures
 The pictures here are generated: ``make doc-images`` scales the pictures
 that ``flow/image.tcl`` draws of both final layouts. Cells and macros are
 shown without wires, and fill covers every free site. The top's picture
-comes from run top-20 and the slice's from run slice-10.
+comes from run top-26 and the slice's from run slice-16.
 
 The drop maps (``LEVEL_vdd_drop.png``, ``LEVEL_vss_drop.png``) are drawn by
 ``make ir-maps`` from the sign-off's static IR analysis at the workload's
-peak power, runs slice-12 and top-21, and scaled for this folder. They are
-estimates, since the SRAM views are typical only.
+peak power, runs slice-18 and top-27, and scaled to 700 pixels wide with
+ImageMagick's ``convert``. The sign-off draws each slice's current at one
+node of the top, so the top's maps show four hot points at the slices'
+centres. ``fle_top_vdd_drop_spread.png`` and ``fle_top_vss_drop_spread.png``
+are drawn by ``make ir-top`` on the same layout, with each slice's current
+spread over its supply pins. Every drop map is an estimate, since the SRAM
+views are typical only.
