@@ -74,10 +74,9 @@ top's flow ran beside it)::
     SIGNOFF PASS fle_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 fle_top, whole run with ``--record`` on the layout of run top-26, after the
-slice's run above (run top-27, at ``-j 6``), as printed up to 105 minutes in.
-The run was then in its DRC windows (132 of 688) and its timing audits, and
-had not printed lvs, routing, clocks, exceptions, constrained, sdc, drc,
-goals or its verdict. The slack check's one failure is the pending row of
+slice's run above (run top-27, at ``-j 6``), as printed up to 160 minutes in.
+The run was then in its DRC windows (about 250 of 688), and had not printed
+lvs, routing, drc, goals or its verdict. The slack check's one failure is the pending row of
 top-21's setup miss, which this run found mended; the row is now removed::
 
     signoff 1.6d: fle_top (block, asap7); logs in build/signoff/fle_top
@@ -134,3 +133,9 @@ top-21's setup miss, which this run found mended; the row is now removed::
             note: static, with ideal supplies: VDD at the 1020 points of power.sources; VSS at the 1020 points of power.sources
     PASS  mutants      2 of 2 items passed, 5303 s
             note: control: set aside by rule, without proof, and redrawn: 98. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+    PASS  exceptions   3 of 3 items passed, 8973 s
+    OPEN  clocks       15 of 16 items passed, 8974 s
+            fail port_skew/func/SS/core_clk: 0.03925 ns (at most 0.037035), result_tag_q[114]$_DFF_P_/CLK at 0.5743, mean 0.6136; 19 of 232 port registers over [open: 45.4 ps against 37.0 ps at result_flow_id_q[2][16]/CLK (603.5 ps against a mean of 648.9 ps), 30 of 232 port registers over (run top-21); the tree builder's -max_skew of 30 ps is judged at placement estimates, and the result registers at the north edge came out early after routing; figure of run top-21 on the frozen outline, not yet measured on top-26]
+    PASS  constrained  19 of 19 items passed, 8975 s
+            note: timed by set_max_delay alone, with no port budget: cfg_rst_n, core_rst_n
+    PASS  sdc          23 of 23 items passed, 8979 s

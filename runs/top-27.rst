@@ -89,12 +89,15 @@ meets the 1.4% share there (1.289%), and VSS does not (1.742%). The worst
 VSS drop lies in the die's two south corners, whose bump sites both belong
 to VDD in the checkerboard, 52 um from the nearest VSS bump.
 
-The run had not finished when the results above were committed: after 105
-minutes at ``-j 6`` it was in the 688 windows of its DRC deck (132 done)
-and in its timing audits, and lvs, routing, clocks (port skew), exceptions,
-constrained, sdc, drc, goals and record had not reported. Its figures are
-therefore not in ``runs/signoff.csv``, and the rows of port skew and M9.W.5
-in ``signoff/pending`` still give top-21's figures and say so. The mutants
+The run had not finished when the results above were committed: after 160
+minutes at ``-j 6`` it was in the 688 windows of its DRC deck (about 250
+done), and lvs, routing, drc, goals and record had not reported. Its
+figures are therefore not in ``runs/signoff.csv``, and the row of M9.W.5 in
+``signoff/pending`` still gives top-21's figure and says so. The timing
+audits (exceptions, constrained, sdc) passed after 150 minutes. The clocks
+check found the port skew of the result registers at 39.3 ps against 37.0 ps
+(``result_tag_q[114]`` at 574.3 ps against a mean of 613.6 ps, 19 of 232
+port registers over), against 45.4 ps and 30 registers in top-21. The mutants
 check passed. Its ``mutants.csv`` gives, of the first draw, 28 caught, 2 that
 hung the bench and 1 proved equivalent, and of the control draw 18 caught,
 1 hung, 4 proved equivalent, 1 set aside by rule and redrawn, and 1

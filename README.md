@@ -28,7 +28,7 @@ commands that `make signoff` runs, in its order, on that build: run slice-18
 the pending list, and no other input of the flow or of the sign-off.
 
 - **`fle_slice` is signed off: SIGNOFF PASS** in run slice-18 (28 checks passed).
-- **`fle_top` is not signed off.** Its sign-off, run top-27, had not finished when this commit was made: after 105 minutes at `-j 6` it was in its DRC windows (132 of 688) and its timing audits, and the checks lvs, routing, clocks, exceptions, constrained, sdc, drc, goals and record had not reported, so `runs/signoff.csv` still holds top-21's figures for the top. Of the checks that had reported, every one passes except slew (306 pins over 0.32 ns), the IR drop, whose two items are open with a reason starting 'tool:', and the pending row of the old setup miss, which the run found mended and which is now removed. The top also misses the update engine's two goals in the testbench, the outline ratio, and `make ir-top` on VSS.
+- **`fle_top` is not signed off.** Its sign-off, run top-27, had not finished when this commit was made: after 160 minutes at `-j 6` it was in its DRC windows (about 250 of 688), and the checks lvs, routing, drc, goals and record had not reported, so `runs/signoff.csv` still holds top-21's figures for the top. Of the checks that had reported, every one passes except slew (306 pins over 0.32 ns), the port skew of the result registers (39.3 ps against 37.0 ps), the IR drop, whose two items are open with a reason starting 'tool:', and the pending row of the old setup miss, which the run found mended and which is now removed. The top also misses the update engine's two goals in the testbench, the outline ratio, and `make ir-top` on VSS.
 
 The open list is the table below and `signoff/pending`, where each miss has
 its figure, its cause and the attempts made.
@@ -58,7 +58,7 @@ layouts of slice-16 and top-26.
 | die area goals | slice 39,450 um2, top 358,000 um2 | slice 39,414 um2; top 341,104 um2 by the layout, not yet reported by top-27 | sign-off slice-18, top-26 | slice met, top met by the layout |
 | utilization, keep-outs | 62% at the start | slice 77.7% of the free area at the end, top 10.2%; no cell in a macro halo | `make layout-figures` on top-26 | recorded |
 | clock insertion delay | recorded | slice 292 to 358 ps at its registers (mean 336 ps); top `core_clk` 289 to 657 ps over its registers and the slices' clock pins (mean 627 ps), `cfg_clk` 386 to 404 ps | `make layout-figures` on top-26 | recorded |
-| port skew at the sign-off | at most 37.0 ps in func mode | slice 23.9 ps; top not yet reported by top-27 (45.4 ps in top-21 on the frozen outline) | sign-off slice-18, top-27 | slice met, top not measured |
+| port skew at the sign-off | at most 37.0 ps in func mode | slice 23.9 ps; top 39.3 ps at `result_tag_q[114]`, 19 of 232 port registers over (45.4 ps and 30 in top-21) | sign-off slice-18, top-27 | slice met, top missed |
 | slew and capacitance | Liberty's limits, 0.32 ns slew | slice: none over; top: 306 pins over at SS (102 at TT, 72 at FF), worst 1.172 ns at a locator read-data gate's `SE` pin | sign-off slice-18, top-27 | top missed |
 | equivalence of the final netlists with the RTL | proved | both levels proved | `make equivalence` on top-26, sign-off equiv | met |
 | coverage | 90% of lines and branches | slice 100% and 100%; top passes (figures in the run's report) | sign-off slice-18, top-27 | met |
@@ -114,9 +114,10 @@ Open, each with its figure and cause in `signoff/pending`:
   whose bump sites both belong to VDD;
 - the outline, 2.13 to 1 against about 2.5 to 1, after three outlines;
 - the flow's own setup slack at the top, -1.7 ps, where the sign-off reads
-  +9.9 ps on the same layout.
+  +9.9 ps on the same layout;
+- the port skew of the top's result registers, 39.3 ps against 37.0 ps.
 
-Not yet measured on the layout of top-26, because run top-27 had not reached them: the top's port skew, DRC (with the M9 width rule), LVS, routing, the constraint audits and the die-area goal.
+Not yet measured on the layout of top-26, because run top-27 had not reached them: DRC (with the M9 width rule), LVS, routing and the die-area goal.
 
 Known weaknesses, not covered by a failing check:
 
