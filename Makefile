@@ -30,7 +30,7 @@ help:
 	@echo "make model-tests      reference model tests"
 	@echo "make flow             both levels to GDS, with the slice views"
 	@echo "make handoff          views of both levels for chip integration, with their checks"
-	@echo "make check-floorplan  placed layouts against the floorplan and scan targets"
+	@echo "make check-floorplan  the top's layout (FLOORPLAN_DEF, final by default) against the floorplan and scan targets"
 	@echo "make equivalence      last layout netlists against the RTL"
 	@echo "make scan-shift       shift through every scan chain of both final netlists"
 	@echo "make four-state       no control output unknown after reset, both final netlists"
@@ -51,8 +51,15 @@ flow: fle_slice-gds fle_slice-views fle_slice-image fle_top-gds fle_top-image fl
 flow-gate: flow
 	python3 scripts/flow_gate.py
 
+# The floorplan check reads the final top unless FLOORPLAN_DEF names another
+# layout, which must be built already (CI gives build/fle_top/5_placed.def)
+FLOORPLAN_DEF ?= build/fle_top/final.def
+
+ifeq ($(FLOORPLAN_DEF),build/fle_top/final.def)
 check-floorplan: flow
-	scripts/check_floorplan.sh
+endif
+check-floorplan:
+	scripts/check_floorplan.sh $(FLOORPLAN_DEF)
 
 # The whole sign-off, slice first since the top reads its result
 signoff: flow

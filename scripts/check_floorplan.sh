@@ -1,14 +1,16 @@
 #!/usr/bin/env bash
-# Floorplan and scan targets of the final top
+# Floorplan and scan targets of the top
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
 export QT_QPA_PLATFORM=offscreen
+layout_def=${1:-build/fle_top/final.def}
 status=0
 
-# Check the final top; every item must pass
-echo "check_floorplan: final fle_top"
-if ! FLOORPLAN_DEF=build/fle_top/final.def openroad -no_init -exit scripts/check_floorplan.tcl \
+# Check the top's layout; every item must pass
+echo "check_floorplan: fle_top from $layout_def"
+mkdir -p build/fle_top
+if ! FLOORPLAN_DEF=$layout_def openroad -no_init -exit scripts/check_floorplan.tcl \
     > build/fle_top/check_floorplan.log 2>&1; then
   grep "^FAIL" build/fle_top/check_floorplan.log
   status=1

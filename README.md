@@ -194,6 +194,7 @@ every testbench run passed with it.
 | `make tb-run` | the twelve testbench runs |
 | `make model-tests` | the reference model's own tests |
 | `make flow` | both levels to GDS, with the slice's views, the layout pictures and the top's bump list |
+| `make check-floorplan` | the top's layout against the floorplan and scan targets, and the wrong case in `tests/cases/floorplan`, which must fail. It reads the final DEF unless `FLOORPLAN_DEF` names another one |
 | `make handoff` | the views for chip integration of both levels, from the final layouts, with their checks (`doc/integration.rst`, Hand-off views) |
 | `make equivalence` | the final netlists of both levels against the RTL |
 | `make scan-shift`, `make four-state` | shift through every chain, and the reset run in four states, on the final netlists |
