@@ -80,6 +80,10 @@ build/$(1)/5_placed.odb: build/$(1)/stamps/detail_place
 	@echo "repair and detailed placement: $(1)"
 	$$(call layout_command,$(1),flow/detail_place.tcl,build/$(1)/5_placed.log)
 
+build/$(1)/5_placed.v: build/$(1)/5_placed.odb flow/write_netlist.tcl
+	@echo "placed netlist: $(1)"
+	NETLIST_STAGE=5_placed NETLIST_DIR=build/$(1) $$(call layout_command,$(1),flow/write_netlist.tcl,build/$(1)/5_placed_netlist.log)
+
 build/$(1)/stamps/cts: FORCE build/$(1)/5_placed.odb
 	$$(call write_stamp,build/$(1)/5_placed.odb $$($(1)_SDC) $$($(1)_SETTINGS) $$($(1)_ROUTE_SETTINGS) flow/cts.tcl $$(FLOW_COMMON))
 
@@ -131,12 +135,13 @@ build/$(1)/$(1)_layout.png: build/$(1)/final.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=build/$(1)/final.def IMAGE_PNG=$$@ \
 		IMAGE_LEFS="$$($(1)_MACRO_LEFS)" openroad -no_init -exit flow/image.tcl > build/$(1)/image.log 2>&1
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-placed $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-image
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-placed $(1)-placed-netlist $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-image
 $(1)-synth: build/synth/$(1)/$(1).v
 $(1)-floorplan: build/$(1)/2_floorplan.odb
 $(1)-pdn: build/$(1)/3_pdn.odb
 $(1)-place: build/$(1)/4_place.odb
 $(1)-placed: build/$(1)/5_placed.odb
+$(1)-placed-netlist: build/$(1)/5_placed.v
 $(1)-cts: build/$(1)/6_cts.odb
 $(1)-global-route: build/$(1)/7_global_route.odb
 $(1)-route: build/$(1)/8_route.odb
