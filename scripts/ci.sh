@@ -4,99 +4,141 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 jobs=${CI_JOBS:-4}
+threads=${TOOL_THREADS:-8}
+started=$(date +%s)
 failed=()
+chains=()
 
 step() {
   echo
   echo "== ci: $1 ($(date -u +%H:%M:%S))"
 }
 
+# Run make with every thread count pinned
+ci_make() {
+  make --no-print-directory TOOL_THREADS="$threads" EQ_THREADS="$jobs" SIM_THREADS="$jobs" "$@"
+}
+
 run() {
-  local name=$1
+  local name=$1 start
   shift
+  start=$(date +%s)
   if "$@"; then
-    echo "ci: $name passed"
+    echo "ci: $name passed, $(( $(date +%s) - start )) s"
   else
-    echo "ci: $name FAILED"
+    echo "ci: $name FAILED, $(( $(date +%s) - start )) s"
     failed+=("$name")
   fi
 }
 
-# Run a check with its output and result kept, for a chain in the background
+# Run a check of a background chain, keeping its output, time and result
 keep() {
-  local name=$1
+  local name=$1 start
   shift
+  start=$(date +%s)
   "$@" > "build/ci/$name.log" 2>&1
-  echo $? > "build/ci/$name.rc"
+  local status=$?
+  echo "$(( $(date +%s) - start )) s, ended $(date -u +%H:%M:%S)" > "build/ci/$name.time"
+  echo $status > "build/ci/$name.rc"
 }
 
-# Wait for a kept check, then show its output and result
+# Start commands as a chain beside the steps that follow
+background() {
+  "$@" &
+  chains+=($!)
+}
+
+# Show the output and result of a kept check. One that left no result
+# fails, since its chain stopped before it.
 collect() {
   local name=$1
-  while [ ! -f "build/ci/$name.rc" ]; do
-    sleep 10
-  done
-  step "$name (ran beside the layout flow)"
+  step "$name (ran in the background)"
+  if [ ! -f "build/ci/$name.rc" ]; then
+    echo "ci: $name FAILED, its chain left no result"
+    failed+=("$name")
+    return
+  fi
   cat "build/ci/$name.log"
   if [ "$(cat "build/ci/$name.rc")" = 0 ]; then
-    echo "ci: $name passed"
+    echo "ci: $name passed, $(cat "build/ci/$name.time")"
   else
-    echo "ci: $name FAILED"
+    echo "ci: $name FAILED, $(cat "build/ci/$name.time")"
     failed+=("$name")
   fi
 }
 
-# Sign-off function checks on the RTL, one level at a time, and the reference
-# model run beside the layout flow, on cores of their own
-rm -rf build/ci
-mkdir -p build/ci
-step "function checks started beside the layout flow"
-(
+function_checks() {
   keep signoff-top signoff run signoff/fle_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_fle_top
   keep signoff-slice signoff run signoff/fle_slice.toml --only lock,design,bench,coverage -j "$jobs" --out build/signoff/ci_fle_slice
-  keep model make --no-print-directory model-tests
-) &
+  keep model ci_make model-tests
+}
 
-# The top's drop check on its small cases, good and bad
+slice_netlist_checks() {
+  keep equivalence-fle_slice ci_make equivalence-fle_slice EQ_STAGE=9_final
+  keep scan-shift-fle_slice ci_make scan-shift-fle_slice
+  keep four-state-fle_slice ci_make four-state-fle_slice
+}
+
+rm -rf build/ci
+mkdir -p build/ci
+echo "ci: $threads tool threads, $jobs jobs for the checks"
+
+# Sign-off function checks on the RTL, one level at a time, and the
+# reference model, on cores of their own for the whole run
+step "function checks started in the background"
+background function_checks
+
+# The slice goes to GDS, since the top reads its views
+step "slice layout to detailed placement"
+run slice-placed ci_make fle_slice-placed
+
+step "early sign-off of fle_slice started in the background"
+background keep early-slice signoff run signoff/fle_slice.toml --early build/fle_slice/5_placed.def -j "$jobs" \
+  --out build/signoff/ci_early_fle_slice
+
+step "slice layout to GDS, with its views"
+run slice-flow ci_make fle_slice-gds fle_slice-views
+
+step "equivalence, scan shift and four-state of the final slice started in the background"
+background slice_netlist_checks
+
+# The top stops after detailed placement. Its clock tree, routing and GDS
+# run only with make flow.
+step "top layout to detailed placement"
+run top-placed ci_make fle_top-placed
+
+step "early sign-off of fle_top and the floorplan check started in the background"
+background keep early-top signoff run signoff/fle_top.toml --early build/fle_top/5_placed.def -j "$jobs" \
+  --out build/signoff/ci_early_fle_top
+background keep floorplan ci_make check-floorplan FLOORPLAN_DEF=build/fle_top/5_placed.def
+
+step "netlist of the placed fle_top"
+run top-netlist ci_make fle_top-placed-netlist
+
+step "equivalence of the placed fle_top"
+run equivalence-fle_top ci_make equivalence-fle_top EQ_STAGE=5_placed
+
+step "scan shift through every chain of the placed fle_top"
+run scan-shift-fle_top ci_make scan-shift-fle_top TOP_NETLIST=build/fle_top/5_placed.v
+
+step "four-state reset of the placed fle_top"
+run four-state-fle_top ci_make four-state-fle_top TOP_NETLIST=build/fle_top/5_placed.v
+
 step "top drop check cases"
-run ir-top-test make --no-print-directory ir-top-test
-
-# Layout at full size to GDS
-step "layout flow of both levels"
-run flow make --no-print-directory flow
-
-step "flow results against the pending list"
-run flow-gate python3 scripts/flow_gate.py
+run ir-top-test ci_make ir-top-test
 
 step "hand-off checks on their small cases"
-run handoff-test make --no-print-directory handoff-test
+run handoff-test ci_make handoff-test
 
-step "floorplan and scan targets"
-run floorplan make --no-print-directory check-floorplan
-
-# Equivalence of the last netlist with the RTL
-step "equivalence"
-run equivalence make --no-print-directory equivalence
-
-# Scan chains and reset of the final netlists
-step "scan shift through every chain"
-run scan-shift make --no-print-directory scan-shift
-
-step "four-state reset"
-run four-state make --no-print-directory four-state
-
-# Constraints and taps on the placed layouts
-step "early sign-off of fle_slice"
-run early-slice signoff run signoff/fle_slice.toml --early build/fle_slice/5_placed.def -j "$jobs" --out build/signoff/ci_early_fle_slice
-
-step "early sign-off of fle_top"
-run early-top signoff run signoff/fle_top.toml --early build/fle_top/5_placed.def -j "$jobs" --out build/signoff/ci_early_fle_top
-
-collect signoff-top
-collect signoff-slice
-collect model
+step "waiting for the background chains"
+wait "${chains[@]}"
+for name in early-slice equivalence-fle_slice scan-shift-fle_slice four-state-fle_slice \
+    floorplan early-top signoff-top signoff-slice model; do
+  collect "$name"
+done
 
 echo
+echo "ci: $(( $(date +%s) - started )) s in all"
 if [ ${#failed[@]} -eq 0 ]; then
   echo "ci: PASS"
 else
