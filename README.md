@@ -212,6 +212,13 @@ of equivalence and simulation. Note that the layout stages take their
 threads from `place(threads)` in each level's settings (8 for the slice, 4
 for the top), not from `TOOL_THREADS`.
 
+`.ci/run` on a clean clone of commit 8dffeac took 38 min 23 s with
+`TOOL_THREADS=4` and `CI_JOBS=3`, the slice's layout held to 4 threads
+through `FLOW_VARIANT`, beside other runs on the same 15 cores. Its longest
+chain was the slice to its views (19 min 6 s), the top to detailed placement
+(5 min 10 s) and the top's early sign-off (14 min 7 s). The sign-off's
+function checks ended after 31 min.
+
 `build/` holds everything generated. Make it a link to a scratch folder if
 you want the builds outside the checkout.
 
