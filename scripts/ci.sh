@@ -77,6 +77,7 @@ slice_netlist_checks() {
   keep equivalence-fle_slice ci_make equivalence-fle_slice EQ_STAGE=9_final
   keep scan-shift-fle_slice ci_make scan-shift-fle_slice
   keep four-state-fle_slice ci_make four-state-fle_slice
+  keep scan-shift-cases ci_make scan-shift-cases
 }
 
 rm -rf build/ci
@@ -124,6 +125,9 @@ run scan-shift-fle_top ci_make scan-shift-fle_top TOP_NETLIST=build/fle_top/5_pl
 step "four-state reset of the placed fle_top"
 run four-state-fle_top ci_make four-state-fle_top TOP_NETLIST=build/fle_top/5_placed.v
 
+step "four-state reset cases, which must fail"
+run four-state-cases ci_make four-state-cases TOP_NETLIST=build/fle_top/5_placed.v
+
 step "top drop check cases"
 run ir-top-test ci_make ir-top-test
 
@@ -132,7 +136,7 @@ run handoff-test ci_make handoff-test
 
 step "waiting for the background chains"
 wait "${chains[@]}"
-for name in early-slice equivalence-fle_slice scan-shift-fle_slice four-state-fle_slice \
+for name in early-slice equivalence-fle_slice scan-shift-fle_slice four-state-fle_slice scan-shift-cases \
     floorplan early-top signoff-top signoff-slice model; do
   collect "$name"
 done

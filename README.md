@@ -190,7 +190,7 @@ every testbench run passed with it.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: the sign-off's lock, design, bench and coverage on the RTL of both levels, and its mutants at the top; the model tests; the slice to GDS with its views and the top to detailed placement; the floorplan check on the placed top; equivalence, scan shift and four-state runs on the final slice and the placed top; early sign-off of both placed levels; the top drop check's and the hand-off checks' small cases. The top's clock tree, routing and GDS, the flow gate and the whole sign-off run only with `make flow`, `make flow-gate` and `make signoff` |
+| `make test` | the CI checks: the sign-off's lock, design, bench and coverage on the RTL of both levels, and its mutants at the top; the model tests; the slice to GDS with its views and the top to detailed placement; the floorplan check on the placed top; equivalence, scan shift and four-state runs on the final slice and the placed top, with the broken-chain and short-reset cases that must fail; early sign-off of both placed levels; the top drop check's and the hand-off checks' small cases. The top's clock tree, routing and GDS, the flow gate and the whole sign-off run only with `make flow`, `make flow-gate` and `make signoff` |
 | `make tb-run` | the twelve testbench runs |
 | `make model-tests` | the reference model's own tests |
 | `make flow` | both levels to GDS, with the slice's views, the layout pictures and the top's bump list |
