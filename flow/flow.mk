@@ -43,7 +43,7 @@ $(1)_SDC = $$(wildcard constraints/$(1).*.sdc) constraints/fle_derate.sdc
 $(1)_SETTINGS = flow/$(1)/settings.tcl
 $(1)_ROUTE_SETTINGS = flow/$(1)/route_settings.tcl
 
-build/$(1)/stamps/synth: FORCE
+build/$(1)/stamps/synth: FORCE $$(filter build/%,$$($(1)_MACRO_LIBS))
 	$$(call write_stamp,$$($(1)_RTL) $$($(1)_SDC) $$($(1)_MACRO_LIBS) tools/synth.tcl tools/tools.mk)
 
 build/synth/$(1)/$(1).v: build/$(1)/stamps/synth
