@@ -8,6 +8,12 @@ set_extraction_rules_file $::platform/rcx_patterns.rules
 extract_parasitics -for_timing
 read_clocked_constraints
 
+# Balance the clock of the output registers against the mean arrival, where
+# the level asks for it
+if {[info exists ::final(port_outputs)]} {
+    source $flow_dir/port_balance.tcl
+}
+
 # Repair what still misses on extracted wires, routing each round again.
 # This is the scripted engineering change on the routed database, and the
 # router's own repair command stands in the tools' hooks.

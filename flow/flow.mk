@@ -102,7 +102,7 @@ build/$(1)/8_route.odb: build/$(1)/stamps/detail_route
 	$$(call layout_command,$(1),flow/detail_route.tcl,build/$(1)/8_route.log)
 
 build/$(1)/stamps/final: FORCE build/$(1)/8_route.odb
-	$$(call write_stamp,build/$(1)/8_route.odb $$($(1)_SDC) $$($(1)_SETTINGS) $$($(1)_ROUTE_SETTINGS) flow/final.tcl $$(FLOW_COMMON))
+	$$(call write_stamp,build/$(1)/8_route.odb $$($(1)_SDC) $$($(1)_SETTINGS) $$($(1)_ROUTE_SETTINGS) flow/final.tcl flow/port_balance.tcl $$(FLOW_COMMON))
 
 build/$(1)/final.def: build/$(1)/stamps/final
 	@echo "routed repair and final outputs: $(1)"

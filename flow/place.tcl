@@ -36,17 +36,41 @@ if {[info exists ::scan(stitch)]} {
     source $flow_dir/scan_stitch.tcl
 }
 
+# Ports that the constraints hold by case analysis get no port buffer and no
+# repair, so the level names those whose nets must still be buffered. Left
+# alone at the top, scan_en reached its clock gates' SE pins with 1.17 ns of
+# slew and the scan inputs 20 SI pins over the limit (run top-27).
+set held_ports {}
+if {[info exists ::place(buffer_held_ports)]} {
+    set held_ports [get_ports $::place(buffer_held_ports)]
+}
+
 # Buffer every port, so that the block's pins see one known cell
+if {[llength $held_ports]} {
+    unset_case_analysis $held_ports
+}
 buffer_ports -inputs -outputs
+if {[llength $held_ports]} {
+    set_case_analysis 0 $held_ports
+}
 global_placement -timing_driven -incremental -density $::place(density) -pad_left $::place(padding) -pad_right $::place(padding)
 
 # Repair slew, capacitance and fan-out, the scan enable tree among them, and
 # cut the wires that run longer than the level allows
 estimate_parasitics -placement
-set wire_option {}
+set design_options {}
 if {[info exists ::place(max_wire_length)]} {
-    set wire_option [list -max_wire_length $::place(max_wire_length)]
+    lappend design_options -max_wire_length $::place(max_wire_length)
 }
-repair_design {*}$wire_option
+if {[info exists ::place(design_margin)]} {
+    lappend design_options -slew_margin $::place(design_margin) -cap_margin $::place(design_margin)
+}
+if {[llength $held_ports]} {
+    unset_case_analysis $held_ports
+}
+repair_design {*}$design_options
+if {[llength $held_ports]} {
+    set_case_analysis 0 $held_ports
+}
 report_stage 4_place
 save_stage 4_place

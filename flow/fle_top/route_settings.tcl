@@ -42,3 +42,16 @@ set ::route(hold_margin) 5
 # Routed repair
 set ::final(setup_margin) 5
 set ::final(hold_margin) 10
+
+# Keep slew and load 10% inside their limits when the routed repair mends them
+set ::final(design_margin) 10
+
+# Delay the clock of result registers that arrive over 25 ps early of the
+# mean, ahead of the routed repair. Their routed leaves came up to 42 ps
+# earlier than the placed tree had them, so 19 fell outside the 37.0 ps
+# window at sign-off (run top-27). A BUFx2 adds about 17 ps at SS.
+set ::final(port_clock) core_clk
+set ::final(port_outputs) {res_valid[*] res_hit[*] res_flow_id[*] res_tag[*]}
+set ::final(port_window) 25
+set ::final(port_buffer) BUFx2_ASAP7_75t_L
+set ::final(port_buffer_delay) 17

@@ -32,8 +32,8 @@ set ::floorplan(south_rows) 24
 set ::floorplan(macro_halo) 1.080
 
 # Outline as the floorplan check holds it. The specification asks for about
-# 2.5 to 1. Four slices of 203.202 x 193.86 um in a row under the upright
-# locators give 852.93 x 399.87 um, 2.13 to 1, and the die-area goal is
+# 2.5 to 1. Four slices of 203.31 x 193.86 um in a row under the upright
+# locators give 853.04 x 399.87 um, 2.13 to 1, and the die-area goal is
 # 358,000 um2.
 set ::floorplan(min_aspect_ratio) 2.13
 set ::floorplan(slice_height) 193.86
@@ -116,6 +116,12 @@ set ::place(pin_net_weight) {fakeram7_2048x39 8 fle_slice 8}
 # enable reaches every register of the die, which 741 ps cannot time, and
 # shift mode times it at 10 ns.
 set ::place(free_test_ports) 0
+
+# Buffer the nets of the held test ports all the same, and repair every net to
+# 80% of its slew and load limits. The routed repair's own buffers left 112
+# pins over the slew limit at sign-off (run top-27), and the top has room.
+set ::place(buffer_held_ports) {scan_en test_mode scan_in[*]}
+set ::place(design_margin) 20
 
 # Scan
 set ::scan(core_chains) {32 33 34}
