@@ -7,7 +7,12 @@ proc hook_after_repair {} {
 
 # Repair on extracted wires, routing and extracting each round again
 proc hook_routed_repair {} {
-    repair_routed_timing -hold_margin $::final(hold_margin) -setup_margin $::final(setup_margin)
+    set design_args {}
+    if {[info exists ::final(design_margin)]} {
+        set margin $::final(design_margin)
+        set design_args [list -design_args [list -slew_margin $margin -cap_margin $margin]]
+    }
+    repair_routed_timing -hold_margin $::final(hold_margin) -setup_margin $::final(setup_margin) {*}$design_args
     set ::routed_repair_done 1
 }
 
