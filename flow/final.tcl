@@ -89,7 +89,7 @@ read_clocked_constraints
 report_stage 9_final
 report_gate 9_final
 
-# Add the router's findings to the figures that CI holds against the pending list
+# Add the router's findings to the figures that the flow gate holds against the pending list
 set report [open $build_dir/reports/9_final_drc.rpt]
 set router_violations [regexp -all -line {^\s*violation type} [read $report]]
 close $report
