@@ -41,3 +41,4 @@ top-24,2026-12-23,fle_top,global route (stopped),,,,162792,,,
 top-24a,2026-12-23,fle_top,global route (stopped),,,,165543,,,
 top-25,2026-12-23,fle_top,routed,-29.3,-108.9,10.3,6741,0,200896,20769
 top-26,2026-12-24,fle_top,routed,-1.7,-2.6,10.8,4304,0,200197,14222
+top-29,2026-12-24,fle_top,routed,-1.1,-1.1,13.3,4009,0,200481,16939
