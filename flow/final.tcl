@@ -8,6 +8,12 @@ set_extraction_rules_file $::platform/rcx_patterns.rules
 extract_parasitics -for_timing
 read_clocked_constraints
 
+# Balance the clock of the output registers against the mean arrival, where
+# the level asks for it
+if {[info exists ::final(port_outputs)]} {
+    source $flow_dir/port_balance.tcl
+}
+
 # Repair what still misses on extracted wires, routing each round again.
 # This is the scripted engineering change on the routed database, and the
 # router's own repair command stands in the tools' hooks.
@@ -83,7 +89,7 @@ read_clocked_constraints
 report_stage 9_final
 report_gate 9_final
 
-# Add the router's findings to the figures that CI holds against the pending list
+# Add the router's findings to the figures that the flow gate holds against the pending list
 set report [open $build_dir/reports/9_final_drc.rpt]
 set router_violations [regexp -all -line {^\s*violation type} [read $report]]
 close $report
