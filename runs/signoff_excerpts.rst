@@ -74,68 +74,76 @@ top's flow ran beside it)::
     SIGNOFF PASS fle_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 fle_top, whole run with ``--record`` on the layout of run top-26, after the
-slice's run above (run top-27, at ``-j 6``), as printed up to 160 minutes in.
-The run was then in its DRC windows (about 250 of 688), and had not printed
-lvs, routing, drc, goals or its verdict. The slack check's one failure is the pending row of
-top-21's setup miss, which this run found mended; the row is now removed::
+slice's run above (run top-28, at ``-j 8``), as printed up to 3 h 50 min in,
+while the run was in its routing check. Each bracketed pending text is cut
+after 120 characters. The drc check's one failure is the stale pending row
+of M9.W.5, which is now removed::
 
     signoff 1.6d: fle_top (block, asap7); logs in build/signoff/fle_top
     N/A   frozen       the configuration freezes nothing
     PASS  rebuilt      1 of 1 items passed, 0 s
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  size         2 of 2 items passed, 81 s
+    PASS  size         2 of 2 items passed, 91 s
             note: cells inside fle_slice are not counted
-    PASS  design       14 of 14 items passed, 81 s
-    PASS  structure    7 of 7 items passed, 100 s
+    PASS  design       14 of 14 items passed, 92 s
+    PASS  structure    7 of 7 items passed, 116 s
             note: constant outputs that are listed: 8
     N/A   antenna      the kit has no antenna rules
-    PASS  equiv        6 of 6 items passed, 404 s
+    PASS  bench        16 of 16 items passed, 252 s
+    PASS  equiv        6 of 6 items passed, 411 s
             note: compared only with scan_en = 0, test_mode = 0
             note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 31 more
-    PASS  crossings    7 of 7 items passed, 451 s
+    PASS  coverage     3 of 3 items passed, 455 s
+    PASS  crossings    7 of 7 items passed, 493 s
             note: mode shift only shifts scan chains, and was not searched
             note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
             note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
-    PASS  placement    4 of 4 items passed, 485 s
-    PASS  coverage     3 of 3 items passed, 698 s
-    PASS  bench        16 of 16 items passed, 863 s
-    PASS  grid         7 of 7 items passed, 1697 s
-    PASS  rtl          7 of 7 items passed, 2014 s
+    PASS  placement    4 of 4 items passed, 531 s
+    PASS  grid         7 of 7 items passed, 952 s
+    PASS  gatesim      24 of 24 items passed, 2230 s
+    PASS  macros       11 of 11 items passed, 2465 s
+            note: fakeram_256x128 is not placed at this level, so its views were not compared
+    PASS  parasitics   3 of 3 items passed, 2624 s
+    OPEN  electrical   7 of 13 items passed, 2625 s
+            fail slew/func/SS: 306 pins over; worst u_locator.g_pair_rdata[3].u_rdata_gate.u_icg/SE 1.172 ns (at most 0.32), rebuffer10559/A 0.6587 ns (at most 0.32) [open: 306 pins over at SS in both modes (102 at TT, 72 at FF), worst 1.172 ns at u_locator.g_pair_rdata[3].u_rdata_gate ...]
+            fail slew/func/TT: 102 pins over; worst u_locator.g_pair_rdata[3].u_rdata_gate.u_icg/SE 1.075 ns (at most 0.32), rebuffer5663/A 0.597 ns (at most 0.32) [open: 306 pins over at SS in both modes (102 at TT, 72 at FF), worst 1.172 ns at u_locator.g_pair_rdata[3].u_rdata_gate ...]
+            fail slew/func/FF: 72 pins over; worst u_locator.g_pair_rdata[3].u_rdata_gate.u_icg/SE 1.028 ns (at most 0.32), rebuffer5663/A 0.5788 ns (at most 0.32) [open: 306 pins over at SS in both modes (102 at TT, 72 at FF), worst 1.172 ns at u_locator.g_pair_rdata[3].u_rdata_gate ...]
+            fail slew/shift/SS: 306 pins over; worst u_locator.g_pair_rdata[3].u_rdata_gate.u_icg/SE 1.172 ns (at most 0.32), rebuffer10559/A 0.6587 ns (at most 0.32) [open: 306 pins over at SS in both modes (102 at TT, 72 at FF), worst 1.172 ns at u_locator.g_pair_rdata[3].u_rdata_gate ...]
+            fail slew/shift/TT: 102 pins over; worst u_locator.g_pair_rdata[3].u_rdata_gate.u_icg/SE 1.075 ns (at most 0.32), rebuffer5663/A 0.597 ns (at most 0.32) [open: 306 pins over at SS in both modes (102 at TT, 72 at FF), worst 1.172 ns at u_locator.g_pair_rdata[3].u_rdata_gate ...]
+            fail slew/shift/FF: 72 pins over; worst u_locator.g_pair_rdata[3].u_rdata_gate.u_icg/SE 1.028 ns (at most 0.32), rebuffer5663/A 0.5788 ns (at most 0.32) [open: 306 pins over at SS in both modes (102 at TT, 72 at FF), worst 1.172 ns at u_locator.g_pair_rdata[3].u_rdata_gate ...]
+            note: neither Liberty nor the SDC limits fanout
+    PASS  slack        36 of 36 items passed, 2642 s
+            note: paths that touch fakeram7_2048x39 are estimates: the timing views are typical only
+            note: timed by the project's Liberty views as given, not flat: fle_slice
+    PASS  corners      11 of 11 items passed, 2645 s
+            note: one set of RC rules serves the slow and the fast corner
+    PASS  rtl          7 of 7 items passed, 2651 s
             note: compared only with scan_en = 0, test_mode = 0
             note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 31 more
             note: not a full proof: 642 of 54515 compare points rest on 20000 random cycles (u_engine.moved_q[1], u_engine.moved_q[2], u_engine.u_hash.part_q[0] and 639 more)
-    PASS  gatesim      24 of 24 items passed, 2176 s
-    PASS  power        4 of 4 items passed, 2710 s
+    PASS  mutants      2 of 2 items passed, 2760 s
+            note: control: set aside by rule, without proof, and redrawn: 98. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+    PASS  power        4 of 4 items passed, 2956 s
             note: activity comes from a run without cell delays, so glitch power is left out
             note: activity is counted from 3714 to 6243 ns of the run's 6554.92
             note: each fle_slice counts with the 178.7 mW of its own run
             note: the power of fakeram7_2048x39 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
-    OPEN  electrical   7 of 13 items passed, 2778 s
-            fail slew/func/SS: 306 pins over; worst u_locator.g_pair_rdata[3].u_rdata_gate.u_icg/SE 1.172 ns (at most 0.32), rebuffer10559/A 0.6587 ns (at most 0.32) [open: 243 pins over at SS in both modes (118 at TT, 88 at FF), worst 0.685 ns at remap29384/D and 0.547 ns at _071297_/A against 0.32 ns, mostly the engine's wide request bus registers and the slices' scan_out[2] (run top-21); the routed repair left 1,248 pins at or over their limits, since its rounds that mended them lost setup slack and were undone; figure of run top-21 on the frozen outline, not yet measured on top-26]
-            fail slew/func/TT: 102 pins over; worst u_locator.g_pair_rdata[3].u_rdata_gate.u_icg/SE 1.075 ns (at most 0.32), rebuffer5663/A 0.597 ns (at most 0.32) [open: 243 pins over at SS in both modes (118 at TT, 88 at FF), worst 0.685 ns at remap29384/D and 0.547 ns at _071297_/A against 0.32 ns, mostly the engine's wide request bus registers and the slices' scan_out[2] (run top-21); the routed repair left 1,248 pins at or over their limits, since its rounds that mended them lost setup slack and were undone; figure of run top-21 on the frozen outline, not yet measured on top-26]
-            fail slew/func/FF: 72 pins over; worst u_locator.g_pair_rdata[3].u_rdata_gate.u_icg/SE 1.028 ns (at most 0.32), rebuffer5663/A 0.5788 ns (at most 0.32) [open: 243 pins over at SS in both modes (118 at TT, 88 at FF), worst 0.685 ns at remap29384/D and 0.547 ns at _071297_/A against 0.32 ns, mostly the engine's wide request bus registers and the slices' scan_out[2] (run top-21); the routed repair left 1,248 pins at or over their limits, since its rounds that mended them lost setup slack and were undone; figure of run top-21 on the frozen outline, not yet measured on top-26]
-            fail slew/shift/SS: 306 pins over; worst u_locator.g_pair_rdata[3].u_rdata_gate.u_icg/SE 1.172 ns (at most 0.32), rebuffer10559/A 0.6587 ns (at most 0.32) [open: 243 pins over at SS in both modes (118 at TT, 88 at FF), worst 0.685 ns at remap29384/D and 0.547 ns at _071297_/A against 0.32 ns, mostly the engine's wide request bus registers and the slices' scan_out[2] (run top-21); the routed repair left 1,248 pins at or over their limits, since its rounds that mended them lost setup slack and were undone; figure of run top-21 on the frozen outline, not yet measured on top-26]
-            fail slew/shift/TT: 102 pins over; worst u_locator.g_pair_rdata[3].u_rdata_gate.u_icg/SE 1.075 ns (at most 0.32), rebuffer5663/A 0.597 ns (at most 0.32) [open: 243 pins over at SS in both modes (118 at TT, 88 at FF), worst 0.685 ns at remap29384/D and 0.547 ns at _071297_/A against 0.32 ns, mostly the engine's wide request bus registers and the slices' scan_out[2] (run top-21); the routed repair left 1,248 pins at or over their limits, since its rounds that mended them lost setup slack and were undone; figure of run top-21 on the frozen outline, not yet measured on top-26]
-            fail slew/shift/FF: 72 pins over; worst u_locator.g_pair_rdata[3].u_rdata_gate.u_icg/SE 1.028 ns (at most 0.32), rebuffer5663/A 0.5788 ns (at most 0.32) [open: 243 pins over at SS in both modes (118 at TT, 88 at FF), worst 0.685 ns at remap29384/D and 0.547 ns at _071297_/A against 0.32 ns, mostly the engine's wide request bus registers and the slices' scan_out[2] (run top-21); the routed repair left 1,248 pins at or over their limits, since its rounds that mended them lost setup slack and were undone; figure of run top-21 on the frozen outline, not yet measured on top-26]
-            note: neither Liberty nor the SDC limits fanout
-    PASS  parasitics   3 of 3 items passed, 2778 s
-    FAIL  slack        36 of 37 items passed, 2786 s
-            fail pending/setup/func/SS: nothing fails under the pending row fle_top:slack:setup/func/SS: remove the row
-            note: paths that touch fakeram7_2048x39 are estimates: the timing views are typical only
-            note: timed by the project's Liberty views as given, not flat: fle_slice
-    PASS  corners      11 of 11 items passed, 2787 s
-            note: one set of RC rules serves the slow and the fast corner
-    PASS  macros       11 of 11 items passed, 2842 s
-            note: fakeram_256x128 is not placed at this level, so its views were not compared
-    OPEN  ir           0 of 2 items passed, 4502 s
-            fail drop/VDD: 3.173 % (at most 1.4), 22.2 mV at u_slice0 (103.815, 103.515) [open: 6.718% (47.0 mV) at u_slice0's supply node as the sign-off places it, at the slice's centre (96.20, 111.60), to which the current of each slice flows along its M6 pin stripes, against the top's 2.1% share; away from the slices the worst is 2.55% (17.9 mV) at the key-lane input buffer input2298 (289.74, 7.29) in the south strip (run top-21, an estimate on typical-only SRAM views); figure of run top-21 on the frozen outline, not yet measured on top-26]
-            fail drop/VSS: 4.7874 % (at most 1.4), 33.5 mV at u_slice3 (749.223, 105.831) [open: 6.833% (47.8 mV) at u_slice1's supply node (296.22, 111.22), same cause as drop/VDD; away from the slices 2.88% (20.2 mV) at hold78361 (102.41, 6.48) in the south strip (run top-21); figure of run top-21 on the frozen outline, not yet measured on top-26]
+    OPEN  ir           0 of 2 items passed, 4921 s
+            fail drop/VDD: 3.173 % (at most 1.4), 22.2 mV at u_slice0 (103.815, 103.515) [open: tool: the sign-off draws each slice's whole 0.1787 W as one instance power at one node (psm::set_inst_power for u ...]
+            fail drop/VSS: 4.7874 % (at most 1.4), 33.5 mV at u_slice3 (749.223, 105.831) [open: tool: as for drop/VDD, the sign-off reads 4.787% (33.5 mV) at u_slice3's single node (749.22, 105.83), and 2.33%  ...]
             note: static, with ideal supplies: VDD at the 1020 points of power.sources; VSS at the 1020 points of power.sources
-    PASS  mutants      2 of 2 items passed, 5303 s
-            note: control: set aside by rule, without proof, and redrawn: 98. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
-    PASS  exceptions   3 of 3 items passed, 8973 s
-    OPEN  clocks       15 of 16 items passed, 8974 s
-            fail port_skew/func/SS/core_clk: 0.03925 ns (at most 0.037035), result_tag_q[114]$_DFF_P_/CLK at 0.5743, mean 0.6136; 19 of 232 port registers over [open: 45.4 ps against 37.0 ps at result_flow_id_q[2][16]/CLK (603.5 ps against a mean of 648.9 ps), 30 of 232 port registers over (run top-21); the tree builder's -max_skew of 30 ps is judged at placement estimates, and the result registers at the north edge came out early after routing; figure of run top-21 on the frozen outline, not yet measured on top-26]
-    PASS  constrained  19 of 19 items passed, 8975 s
+    PASS  exceptions   3 of 3 items passed, 10339 s
+    OPEN  clocks       15 of 16 items passed, 10341 s
+            fail port_skew/func/SS/core_clk: 0.03925 ns (at most 0.037035), result_tag_q[114]$_DFF_P_/CLK at 0.5743, mean 0.6136; 19 of 232 port registers over [open: 39.3 ps against 37.0 ps at result_tag_q[114]/CLK (574.3 ps against a mean of 613.6 ps), 19 of 232 port registers  ...]
+    PASS  constrained  19 of 19 items passed, 10341 s
             note: timed by set_max_delay alone, with no port budget: cfg_rst_n, core_rst_n
-    PASS  sdc          23 of 23 items passed, 8979 s
+    PASS  sdc          23 of 23 items passed, 10348 s
+    PASS  lvs          7 of 7 items passed, 11399 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram7_2048x39
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+            note: traced to their pins, and not checked inside: fle_slice
+    FAIL  drc          3 of 4 items passed, 12270 s
+            fail pending/rule/M9.W.5: nothing fails under the pending row fle_top:drc:rule/M9.W.5: remove the row
+            note: black boxes with no layout, taken as their LEF pins: fakeram7_2048x39
+            note: the deck ran on 688 of the die's 3440 windows; --seed draws others
+            note: 952548 markers lie in 14 rules that stock blocks break too, and are not judged

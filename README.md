@@ -22,27 +22,36 @@ Version 1.0 rests on commit 6990962's layout scripts and RTL, rebuilt from an
 empty `build/` with `make flow TOOL_THREADS=8` (runs slice-16 and top-26,
 which repeat the figures of the previous build exactly), and on the two
 commands that `make signoff` runs, in its order, on that build: run slice-18
-(`signoff run signoff/fle_slice.toml -j 4 --record`) and run top-27
-(`signoff run signoff/fle_top.toml -j 6 --record`). The commits after
-6990962 change documents, the project's own checks, the hand-off target and
-the pending list, and no other input of the flow or of the sign-off.
+(`signoff run signoff/fle_slice.toml -j 4 --record`) and run top-28
+(`signoff run signoff/fle_top.toml -j 8 --record`), the first whole run of
+the top's sign-off on this outline (started at 14:31 UTC and still in its routing check after 3 h 50 min when this commit was made, so routing, goals, faults and the record had not reported and `runs/signoff.csv` keeps top-21's top figures). Run top-27, on the same
+build, stopped in its DRC windows and is kept for its mutant draw.
 
 - **`fle_slice` is signed off: SIGNOFF PASS** in run slice-18 (28 checks passed).
-- **`fle_top` is not signed off.** Its sign-off, run top-27, had not finished when this commit was made: after 160 minutes at `-j 6` it was in its DRC windows (about 250 of 688), and the checks lvs, routing, drc, goals and record had not reported, so `runs/signoff.csv` still holds top-21's figures for the top. Of the checks that had reported, every one passes except slew (306 pins over 0.32 ns), the port skew of the result registers (39.3 ps against 37.0 ps), the IR drop, whose two items are open with a reason starting 'tool:', and the pending row of the old setup miss, which the run found mended and which is now removed. The top also misses the update engine's two goals in the testbench, the outline ratio, and `make ir-top` on VSS.
+- **`fle_top` is not signed off: no verdict yet, and FAIL in the checks that reported** in run top-28. DRC found no judged marker in the 688 of the die's 3,440 windows that its deck ran on and LVS passes (7 of 7), so the M9 width rule that top-21 broke is met; the drc check fails only on the stale pending row of that rule, which is now removed. Every timing item passes (setup +9.9 ps at SS, hold +11.6 ps at FF). The checks that miss are slew (306 pins over 0.32 ns at SS), the port skew of the result registers (39.3 ps against 37.0 ps) and the IR drop, whose two items keep a reason starting 'tool:', since signoff 1.6d still draws each slice at one node. The top also misses the update engine's two goals in the testbench, the outline ratio, and `make ir-top` on VSS.
+
+The commits after the release change the layout flow (run top-29, merged in
+a646a48): the top's held test ports are buffered at placement, and the final
+stage balances the slices' clock pins and the result registers on the routed
+tree. On that layout the sign-off's slack and electrical checks give 211 slew
+pins at SS in place of 306, and a setup miss of 1.4 ps on one endpoint of the
+engine's agent pointer bus, which `signoff/pending` now lists. Its other
+checks have not run on it (`runs/top-29.rst`), so a clean `make signoff` today
+judges the layout of top-29, not the release's.
 
 The open list is the table below and `signoff/pending`, where each miss has
 its figure, its cause and the attempts made.
 
 ## Targets and results
 
-Each figure names the run that made it. Runs slice-18 and top-27 are the
+Each figure names the run that made it. Runs slice-18 and top-28 are the
 sign-off command's; the others are the project's own checks on the final
-layouts of slice-16 and top-26.
+layouts of slice-16 and top-26. Run top-29's column is in `runs/top-29.rst`.
 
 | target | limit | result | run | state |
 |---|---|---|---|---|
 | core clock at SS, slice (extracted, 5% OCV, uncertainty) | setup and hold slack at least 0 | setup +9.8 ps (`upd_wdata[390]` into the agent), hold +10.5 ps at FF, both modes | sign-off slice-18 | met |
-| core clock, top, sign-off | setup and hold slack at least 0 | setup +9.9 ps at SS (`upd_rsp_ptr_q[115]` to `agent_ptr_q[115]`), hold +11.6 ps at FF, both modes; the slices' key inputs, 35.0 ps short in top-21, pass | sign-off top-27 | met |
+| core clock, top, sign-off | setup and hold slack at least 0 | setup +9.9 ps at SS (`upd_rsp_ptr_q[115]` to `agent_ptr_q[115]`), hold +11.6 ps at FF, both modes; the slices' key inputs, 35.0 ps short in top-21, pass | sign-off top-28 | met |
 | core clock at SS, top, flow | setup slack at least 0 | -1.7 ps (TNS -2.6 ps), hold +10.8 ps; the flow's own extraction, which reads slightly worse than the sign-off's | top-26 | missed in the flow only |
 | flat timing across both levels (own check) | slack at least 0, both modes, SS and FF | func SS setup +5.9 ps at `key_ready[7]`, FF hold +10.5 ps; each corner reads the sign-off's parasitics of that corner, and the port budgets count from the top's own registers | `make flat-timing` on top-26 | met |
 | latency, key accepted to result | at most 9 cycles | 9 in every bench run | testbench, sign-off bench | met |
@@ -53,24 +62,24 @@ layouts of slice-16 and top-26.
 | SLVT share of cells | at most 35% | 10.5% of the design (slice 8.1%, top's own cells 16.2%) | `make vt-share` on top-26 | met |
 | idle standard-cell power | at most 15% of full load | 5.68% (11.93 of 210.06 mW at SS, busy window 3,714 to 6,263 ns, idle window 6,279 to 6,574 ns of `+test=workload`) | `make power-ratio` on top-26 | met |
 | static IR drop, slice share (estimate) | 1.0% at peak | VDD 0.512%, VSS 0.469% | sign-off slice-18 | met |
-| static IR drop, top share (estimate) | 1.4% at peak | sign-off: 3.173% (VDD) and 4.787% (VSS) at the slices' single nodes, listed with a reason starting 'tool:'; own check with each slice's current spread over its pins: VDD 1.289%, VSS 1.742% in the die's south corners | sign-off top-27, `make ir-top` on top-26 | missed |
+| static IR drop, top share (estimate) | 1.4% at peak | sign-off: 3.173% (VDD) and 4.787% (VSS) at the slices' single nodes, listed with a reason starting 'tool:'; own check with each slice's current spread over its pins: VDD 1.289%, VSS 1.742% in the die's south corners | sign-off top-28, `make ir-top` on top-26 | missed |
 | outline | about 2.5 to 1 | 853.038 x 399.87 um, 2.13 to 1 | top-26 | missed |
-| die area goals | slice 39,450 um2, top 358,000 um2 | slice 39,414 um2; top 341,104 um2 by the layout, not yet reported by top-27 | sign-off slice-18, top-26 | slice met, top met by the layout |
+| die area goals | slice 39,450 um2, top 358,000 um2 | slice 39,414 um2; top 341,104 um2 by the layout, not yet reported by top-28 (its goals check had not run) | sign-off slice-18, top-26 | slice met, top met by the layout |
 | utilization, keep-outs | 62% at the start | slice 77.7% of the free area at the end, top 10.2%; no cell in a macro halo | `make layout-figures` on top-26 | recorded |
 | clock insertion delay | recorded | slice 292 to 358 ps at its registers (mean 336 ps); top `core_clk` 289 to 657 ps over its registers and the slices' clock pins (mean 627 ps), `cfg_clk` 386 to 404 ps | `make layout-figures` on top-26 | recorded |
-| port skew at the sign-off | at most 37.0 ps in func mode | slice 23.9 ps; top 39.3 ps at `result_tag_q[114]`, 19 of 232 port registers over (45.4 ps and 30 in top-21) | sign-off slice-18, top-27 | slice met, top missed |
-| slew and capacitance | Liberty's limits, 0.32 ns slew | slice: none over; top: 306 pins over at SS (102 at TT, 72 at FF), worst 1.172 ns at a locator read-data gate's `SE` pin | sign-off slice-18, top-27 | top missed |
+| port skew at the sign-off | at most 37.0 ps in func mode | slice 23.9 ps; top 39.3 ps at `result_tag_q[114]`, 19 of 232 port registers over (45.4 ps and 30 in top-21) | sign-off slice-18, top-28 | slice met, top missed |
+| slew and capacitance | Liberty's limits, 0.32 ns slew | slice: none over; top: 306 pins over at SS (102 at TT, 72 at FF), worst 1.172 ns at a locator read-data gate's `SE` pin; 211 pins at SS on the layout of top-29 | sign-off slice-18, top-28, top-29 (slack and electrical only) | top missed |
 | equivalence of the final netlists with the RTL | proved | both levels proved | `make equivalence` on top-26, sign-off equiv | met |
-| coverage | 90% of lines and branches | slice 100% and 100%; top passes (figures in the run's report) | sign-off slice-18, top-27 | met |
+| coverage | 90% of lines and branches | slice 100% and 100%; top passes (figures in the run's report) | sign-off slice-18, top-28 | met |
 | mutants | sign-off's bars | slice 28 of 30 and 17 of 20; top passes, with 28 caught and 2 hanging the bench in the first draw and one survivor in the control draw; the survivors left change nothing at the top's ports (below) | sign-off slice-18, top-27 | met |
 | scan shift through every chain | every chain passes | 36 chains at the top (51,228 flops), 8 in the slice (8,799) | `make scan-shift` on top-26 | met |
 | no control output unknown after reset | none unknown | none in 2,300 cycles (top) and 400 (slice) | `make four-state` on top-26 | met |
-| memory BIST on the netlist, planted fault | BIST passes, the fault fails it | the bench and its BIST run pass on the synthesized and final netlists of both levels; the top's planted-fault check had not reported in top-27 (it made the bench fail in top-21) | sign-off gatesim of slice-18 and top-27 | met on the netlists, fault not re-run |
-| DRC and LVS | no class beyond a stock block's | slice: both pass; top not yet reported by top-27 (32 markers of M9.W.5 on the 5.6 um straps of top-21; top-26 has 1.8 um straps) | sign-off slice-18, top-27 | slice met, top not measured |
+| memory BIST on the netlist, planted fault | BIST passes, the fault fails it | the bench and its BIST run pass on the synthesized and final netlists of both levels; the top's planted-fault check had not reported in top-28 when this was written (it made the bench fail in top-21) | sign-off gatesim of slice-18 and top-28 | met on the netlists, fault not re-run |
+| DRC and LVS | no class beyond a stock block's | slice: both pass; top: LVS passes, DRC finds no judged marker in the 688 of 3,440 windows that its deck ran on (the 1.8 um M8 and M9 straps meet M9.W.5, which the 5.6 um straps of top-21 broke with 32 markers) | sign-off slice-18, top-28 | met |
 | hand-off views | views of both levels, each checked | abstract and budget checks pass on both levels; every SDC, netlist and SPEF reads back | `make handoff` on top-26 | met |
 
 `runs/` holds the table of layout runs and a record of each run that decided
-something; `runs/top-27.rst` has this release's sign-off and own checks, and
+something; `runs/top-28.rst` has this release's sign-off, `runs/top-27.rst` its own checks, and
 `runs/handoff-02.rst` its hand-off views. `runs/signoff_excerpts.rst` has the sign-off command's printed
 results, and `runs/signoff.csv` the figures of the recorded runs.
 
@@ -104,20 +113,22 @@ Open, each with its figure and cause in `signoff/pending`:
   The engine runs one command at a time. The pipelined engine that meets
   both is planned and reviewed in the specification (Update engine and the
   design review), and has no RTL yet;
-- slew at the top, 306 pins over 0.32 ns at SS, on `scan_en`, which the
-  flow holds constant and never buffers, and on the routed repair's own
-  buffers on the engine's buses;
+- slew at the top, 306 pins over 0.32 ns at SS on top-26, on `scan_en`,
+  which that flow held constant and never buffered, and on the routed
+  repair's own buffers on the engine's buses; 211 on top-29, whose placement
+  buffers `scan_en` but whose later stages leave its tree alone;
 - the top's IR drop. The sign-off draws each slice's current at one node,
   so both of its IR items carry a reason starting 'tool:', and the project's
   own check, `make ir-top`, stands in for them. It meets the 1.4% share on
   VDD (1.289%) and misses it on VSS (1.742%) in the die's two south corners,
   whose bump sites both belong to VDD;
 - the outline, 2.13 to 1 against about 2.5 to 1, after three outlines;
-- the flow's own setup slack at the top, -1.7 ps, where the sign-off reads
-  +9.9 ps on the same layout;
+- the flow's own setup slack at the top, -1.7 ps on top-26, where the
+  sign-off reads +9.9 ps on the same layout, and -1.1 ps on top-29, where the
+  sign-off reads -1.4 ps on one endpoint;
 - the port skew of the top's result registers, 39.3 ps against 37.0 ps.
 
-Not yet measured on the layout of top-26, because run top-27 had not reached them: DRC (with the M9 width rule), LVS, routing and the die-area goal.
+Not yet reported for the layout of top-26, because run top-28 was still in its routing check when this was written: routing, the goals (the die-area goal among them), the planted fault and the record.
 
 Known weaknesses, not covered by a failing check:
 
