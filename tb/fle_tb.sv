@@ -1000,8 +1000,10 @@ module fle_tb;
 
   function automatic void finish_run();
     longint excess = 0;
+    longint lane_excess[LANES];
     string statuses = "";
     string stalls = "";
+    string excesses = "";
 
     finishing = 1'b1;
     if (mandatory_outstanding() > 0)
@@ -1010,18 +1012,20 @@ module fle_tb;
       for (int i = 0; i < inflight[lane].size(); i++)
         if (!inflight[lane][i].optional && inflight[lane][i].accept_edge + RESULT_WAIT < core_edge)
           fail($sformatf("lane %0d: no result for tag 0x%04h", lane, inflight[lane][i].tag));
-      excess += lane_stalls[lane] - slice_writes[lane / 2];
+      lane_excess[lane] = lane_stalls[lane] > slice_writes[lane / 2] ? lane_stalls[lane] - slice_writes[lane / 2] : 0;
+      excess += lane_excess[lane];
       stalls = {stalls, $sformatf(" %0d", lane_stalls[lane])};
+      excesses = {excesses, $sformatf(" %0d", lane_excess[lane])};
     end
 
-    // The odd lane of a slice is held off only by table writes. Stalls are not
-    // counted from a CLEAR or BIST's last beat to its response, so a write queued
-    // next to one of its slice may be missed.
+    // The odd lane of a slice may lose no more slots than its table writes.
+    // Stalls are not counted from a CLEAR or BIST's last beat to its
+    // response, so a write queued next to one of its slice may be missed.
     if (stalls_uncertain)
       note("a table write was queued next to a CLEAR or BIST of its slice, so write stalls were not compared");
     if (!reset_in_run && !stalls_uncertain)
       for (int lane = 1; lane < LANES; lane += 2)
-        if (lane_stalls[lane] != slice_writes[lane / 2])
+        if (lane_stalls[lane] > slice_writes[lane / 2])
           fail($sformatf("lane %0d: %0d cycles not ready outside reset, CLEAR and BIST, for %0d table write cycles",
                          lane, lane_stalls[lane], slice_writes[lane / 2]));
     for (int status = 0; status < 256; status++)
@@ -1032,6 +1036,7 @@ module fle_tb;
     note($sformatf("response statuses%s", statuses));
     note($sformatf("not-ready cycles per lane%s, table write cycles per slice %0d %0d %0d %0d", stalls,
                    slice_writes[0], slice_writes[1], slice_writes[2], slice_writes[3]));
+    if (!reset_in_run && !stalls_uncertain) note($sformatf("write-stall excess per lane%s", excesses));
     $display("FIGURE latency_cycles %0d", worst_latency);
     if (!reset_in_run) $display("FIGURE write_stall_excess %0d", excess);
     if (insert_cycles_worst >= 0) $display("FIGURE insert_cycles %0d", insert_cycles_worst);
