@@ -88,6 +88,23 @@ proc read_clocked_constraints {} {
     set_propagated_clock [all_clocks]
 }
 
+# Repair slew, capacitance and fan-out on every net. Ports that the
+# constraints hold by case analysis keep all their loads in a repair, so the
+# level's held ports are freed for it and held again after.
+proc repair_design_held_ports_free {args} {
+    set held {}
+    if {[info exists ::place(buffer_held_ports)]} {
+        set held [get_ports $::place(buffer_held_ports)]
+    }
+    if {[llength $held]} {
+        unset_case_analysis $held
+    }
+    repair_design {*}$args
+    if {[llength $held]} {
+        set_case_analysis 0 $held
+    }
+}
+
 # Save a stage as database and DEF
 proc save_stage {name} {
     write_db $::build_dir/$name.odb

@@ -110,6 +110,14 @@ align_block_clocks placement
 set_wire_rc -clock -layer $::cts(wire_layer)
 estimate_parasitics -placement
 report_clock_skew -digits 1
+
+# Repair slew and load again where the level asks, ahead of timing repair.
+# Placement and the tree move the scan enable's loads after its repair at
+# placement, and one BUFx3 was left driving 15 SE pins of the locator gates
+# at 0.687 ns (run top-29).
+if {[info exists ::cts(design_margin)]} {
+    repair_design_held_ports_free -slew_margin $::cts(design_margin) -cap_margin $::cts(design_margin)
+}
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::cts(hold_margin)
 

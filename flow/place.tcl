@@ -65,12 +65,6 @@ if {[info exists ::place(max_wire_length)]} {
 if {[info exists ::place(design_margin)]} {
     lappend design_options -slew_margin $::place(design_margin) -cap_margin $::place(design_margin)
 }
-if {[llength $held_ports]} {
-    unset_case_analysis $held_ports
-}
-repair_design {*}$design_options
-if {[llength $held_ports]} {
-    set_case_analysis 0 $held_ports
-}
+repair_design_held_ports_free {*}$design_options
 report_stage 4_place
 save_stage 4_place

@@ -25,6 +25,10 @@ set ::cts(block_clock_delay_offset) 2.0
 
 set ::cts(hold_margin) 15
 
+# Repair slew and load to 80% of their limits on the built tree, as at
+# placement
+set ::cts(design_margin) 20
+
 # Routing
 # top-13 ended 36,911 tracks over a capacity reduced by 0.25 and still routed
 # with no violation, so the top keeps 0.15 of each layer free
@@ -45,6 +49,12 @@ set ::final(hold_margin) 10
 
 # Keep slew and load 10% inside their limits when the routed repair mends them
 set ::final(design_margin) 10
+
+# Repair the nets of the held test ports in the routed repair as well, and
+# let it take small gains on a narrow miss. top-29 ended its routed repair
+# 1.1 ps short on one endpoint.
+set ::final(repair_held_ports) 1
+set ::final(close_narrow_miss) 1
 
 # Delay the clock of result registers that arrive over 25 ps early of the
 # mean, ahead of the routed repair. Their routed leaves came up to 42 ps
