@@ -40,7 +40,7 @@ help:
 	@echo "make power-ratio      idle against full-load standard-cell power, final netlists"
 	@echo "make vt-share         SLVT share of the final netlists"
 	@echo "make layout-figures   utilization, keep-outs, clock skew and insertion delay"
-	@echo "make signoff          the sign-off command on both levels, slice first"
+	@echo "make signoff          the sign-off command on both levels, slice first, then the own checks"
 
 test:
 	scripts/ci.sh
@@ -61,10 +61,22 @@ endif
 check-floorplan:
 	scripts/check_floorplan.sh $(FLOORPLAN_DEF)
 
-# The whole sign-off, slice first since the top reads its result
+# The whole sign-off, slice first since the top reads its result, then the
+# project's own checks on the same build. Flat timing, the top's drop and
+# the power ratio read the sign-off's parasitics and power tables, so they
+# come last. Every step runs even where one before it failed.
+OWN_CHECKS = flow-gate check-floorplan equivalence scan-shift four-state flat-timing ir-top power-ratio vt-share
+
 signoff: flow
-	signoff run signoff/fle_slice.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/fle_top.toml -j $(SIGNOFF_JOBS)
+	@failed=""; \
+	signoff run signoff/fle_slice.toml -j $(SIGNOFF_JOBS) || failed="$$failed fle_slice"; \
+	signoff run signoff/fle_top.toml -j $(SIGNOFF_JOBS) || failed="$$failed fle_top"; \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff: own check $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: no step failed (a level whose verdict is SIGNOFF OPEN is not signed off)"
 
 # Pictures for the README, scaled from the flow's own
 doc-images: flow
