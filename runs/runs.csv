@@ -42,3 +42,7 @@ top-24a,2026-12-23,fle_top,global route (stopped),,,,165543,,,
 top-25,2026-12-23,fle_top,routed,-29.3,-108.9,10.3,6741,0,200896,20769
 top-26,2026-12-24,fle_top,routed,-1.7,-2.6,10.8,4304,0,200197,14222
 top-29,2026-12-24,fle_top,routed,-1.1,-1.1,13.3,4009,0,200481,16939
+top-30,2026-12-24,fle_top,detailed route (stopped),-296.0,-13489.4,-2.2,4041,1255,200611,19080
+top-31,2026-12-24,fle_top,routed,-0.2,-0.2,11.9,4041,0,200561,19080
+top-33,2026-12-24,fle_top,routed,-68.0,-720.4,12.7,3929,0,200465,17354
+top-34,2026-12-24,fle_top,routed,-1.4,-1.4,11.8,389,0,200307,16312

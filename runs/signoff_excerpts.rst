@@ -147,3 +147,79 @@ of M9.W.5, which is now removed::
             note: black boxes with no layout, taken as their LEF pins: fakeram7_2048x39
             note: the deck ran on 688 of the die's 3440 windows; --seed draws others
             note: 952548 markers lie in 14 rules that stock blocks break too, and are not judged
+
+fle_slice, whole run with ``--record`` on the same layout rebuilt from an
+empty ``build/`` at commit ecdd02e (run slice-19, 39 minutes at ``-j 4``),
+with the notes left out except those of DRC and IR::
+
+    signoff 1.6d: fle_slice (block, asap7); logs in build/signoff/fle_slice
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 37 s
+    PASS  size         2 of 2 items passed, 41 s
+    PASS  grid         7 of 7 items passed, 42 s
+    PASS  structure    6 of 6 items passed, 46 s
+    PASS  design       14 of 14 items passed, 57 s
+    PASS  macros       7 of 7 items passed, 81 s
+    PASS  crossings    2 of 2 items passed, 92 s
+    PASS  lvs          7 of 7 items passed, 240 s
+    PASS  equiv        6 of 6 items passed, 345 s
+    PASS  parasitics   3 of 3 items passed, 605 s
+    PASS  electrical   13 of 13 items passed, 606 s
+    PASS  slack        36 of 36 items passed, 607 s
+    PASS  corners      11 of 11 items passed, 607 s
+    PASS  routing      5 of 5 items passed, 773 s
+    PASS  rtl          7 of 7 items passed, 935 s
+    PASS  power        3 of 3 items passed, 937 s
+    PASS  ir           2 of 2 items passed, 1034 s
+            note: static, with ideal supplies: VDD over its 35 pin shapes on M6; VSS over its 36 pin shapes on M6
+    PASS  bench        15 of 15 items passed, 1050 s
+    PASS  coverage     3 of 3 items passed, 1170 s
+    PASS  gatesim      24 of 24 items passed, 1852 s
+    PASS  exceptions   3 of 3 items passed, 1973 s
+    PASS  clocks       10 of 10 items passed, 1974 s
+    PASS  constrained  19 of 19 items passed, 1974 s
+    PASS  sdc          20 of 20 items passed, 1976 s
+    PASS  drc          3 of 3 items passed, 2009 s
+            note: the deck ran on 84 of the die's 420 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 2144 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fle_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+fle_top, whole run with ``--record`` on the layout of run top-31 (run
+top-32), stopped after 55 minutes; the power and IR errors come from a
+second run of the slice that emptied its result folder (``runs/top-32.rst``)::
+
+    signoff 1.6d: fle_top (block, asap7); logs in build/signoff/fle_top
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 54 s
+    PASS  structure    7 of 7 items passed, 59 s
+    PASS  design       14 of 14 items passed, 73 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        16 of 16 items passed, 140 s
+    PASS  equiv        6 of 6 items passed, 146 s
+    PASS  coverage     3 of 3 items passed, 162 s
+    PASS  placement    4 of 4 items passed, 236 s
+    PASS  crossings    7 of 7 items passed, 266 s
+    PASS  grid         7 of 7 items passed, 456 s
+    PASS  gatesim      24 of 24 items passed, 1305 s
+    PASS  macros       11 of 11 items passed, 1355 s
+    PASS  parasitics   3 of 3 items passed, 1391 s
+    OPEN  electrical   7 of 13 items passed, 1391 s
+            fail slew/func/SS: 196 pins over; worst u_locator.g_pair_rdata[0].u_rdata_gate.u_icg/SE 0.6788 ns (at most 0.32), rebuffer10414/A 0.5578 ns (at most 0.32) [open: 211 pins over at SS in both modes (74 at TT, 49 at FF), worst 0.687 ns at u_locator.g_pair
+    FAIL  slack        36 of 37 items passed, 1402 s
+            fail pending/setup/func/SS: nothing fails under the pending row fle_top:slack:setup/func/SS: remove the row
+    PASS  corners      11 of 11 items passed, 1404 s
+    PASS  rtl          7 of 7 items passed, 1507 s
+    PASS  mutants      2 of 2 items passed, 1737 s
+    ERROR power        0 of 1 items passed, 1740 s
+            error run: macro.report: there is no file build/signoff/fle_slice/report.json
+    ERROR ir           0 of 1 items passed, 1740 s
+            error run: macro.report: there is no file build/signoff/fle_slice/report.json

@@ -11,7 +11,7 @@ It is built in ASAP7 for 1.35 GHz at the SS corner (0.63 V, 100 C).
 
 ![fle_top after routing](doc/images/fle_top_layout.png)
 
-The picture shows `fle_top` after routing (run top-26): the four slices along
+The picture shows `fle_top` after routing (run top-31): the four slices along
 the south edge, the eight locators standing in the north strip, and the update
 engine between the two middle locators. Fill covers every free site, and wires
 are not drawn. `doc/images/` also holds the slice (slice-16) and the drop maps.
@@ -30,36 +30,51 @@ build, stopped in its DRC windows and is kept for its mutant draw.
 - **`fle_slice` is signed off: SIGNOFF PASS** in run slice-18 (28 checks passed).
 - **`fle_top` is not signed off: no verdict yet, and FAIL in the checks that reported** in run top-28. DRC found no judged marker in the 688 of the die's 3,440 windows that its deck ran on and LVS passes (7 of 7), so the M9 width rule that top-21 broke is met; the drc check fails only on the stale pending row of that rule, which is now removed. Every timing item passes (setup +9.9 ps at SS, hold +11.6 ps at FF). The checks that miss are slew (306 pins over 0.32 ns at SS), the port skew of the result registers (39.3 ps against 37.0 ps) and the IR drop, whose two items keep a reason starting 'tool:', since signoff 1.6d still draws each slice at one node. The top also misses the update engine's two goals in the testbench, the outline ratio, and `make ir-top` on VSS.
 
-The commits after the release change the layout flow (run top-29, merged in
-a646a48): the top's held test ports are buffered at placement, and the final
-stage balances the slices' clock pins and the result registers on the routed
-tree. On that layout the sign-off's slack and electrical checks give 211 slew
-pins at SS in place of 306, and a setup miss of 1.4 ps on one endpoint of the
-engine's agent pointer bus, which `signoff/pending` now lists. Its other
-checks have not run on it (`runs/top-29.rst`), so a clean `make signoff` today
-judges the layout of top-29, not the release's.
+The commits after the release change the layout flow. The top's held test
+ports are buffered at placement, the final stage balances the slices' clock
+pins and the result registers on the routed tree (run top-29), and the clock
+tree stage repairs slew with the held ports freed while the routed repair
+takes small gains on a narrow miss (run top-31, commit ecdd02e). The layout
+of top-31, built from an empty `build/` with `make flow TOOL_THREADS=8`, is
+the current one:
+
+- **`fle_slice` is signed off again: SIGNOFF PASS** in run slice-19, the
+  whole sign-off with `--record` on that build (28 checks passed). The
+  slice's `final.def` is byte for byte that of slice-16.
+- **`fle_top` is not signed off.** Its whole sign-off (run top-32) was
+  stopped after 55 minutes, so DRC, LVS, routing, clocks, goals and faults
+  have not run on this layout. Every timing item passed (setup +9.3 ps at SS,
+  hold +4.7 ps at FF), slew misses on 196 pins at SS, and its power and IR
+  checks ended in an error that the run's own setup caused
+  (`runs/top-32.rst`). The IR items were tried again on the layout of top-34
+  and still draw each slice at one node.
+
+Runs top-30, top-33 and top-34 tried three further changes for the slew and
+are not adopted (`runs/`). A clean `make signoff` today judges the layout of
+top-31, and runs the project's own checks after the command.
 
 The open list is the table below and `signoff/pending`, where each miss has
 its figure, its cause and the attempts made.
 
 ## Targets and results
 
-Each figure names the run that made it. Runs slice-18 and top-28 are the
-sign-off command's; the others are the project's own checks on the final
-layouts of slice-16 and top-26. Run top-29's column is in `runs/top-29.rst`.
+Each figure names the run that made it. Runs slice-18, slice-19, top-28 and
+top-32 are the sign-off command's; the others are the project's own checks
+on the final layouts of slice-16, top-26 and top-31. Figures that name
+top-26 have not been measured again on top-31.
 
 | target | limit | result | run | state |
 |---|---|---|---|---|
 | core clock at SS, slice (extracted, 5% OCV, uncertainty) | setup and hold slack at least 0 | setup +9.8 ps (`upd_wdata[390]` into the agent), hold +10.5 ps at FF, both modes | sign-off slice-18 | met |
-| core clock, top, sign-off | setup and hold slack at least 0 | setup +9.9 ps at SS (`upd_rsp_ptr_q[115]` to `agent_ptr_q[115]`), hold +11.6 ps at FF, both modes; the slices' key inputs, 35.0 ps short in top-21, pass | sign-off top-28 | met |
-| core clock at SS, top, flow | setup slack at least 0 | -1.7 ps (TNS -2.6 ps), hold +10.8 ps; the flow's own extraction, which reads slightly worse than the sign-off's | top-26 | missed in the flow only |
+| core clock, top, sign-off | setup and hold slack at least 0 | setup +9.3 ps at SS (`upd_rsp_ptr_q[65]` to `agent_ptr_q[65]`), hold +4.7 ps at FF, both modes; +9.9 ps and +11.6 ps on top-26 | sign-off top-32 on top-31, top-28 on top-26 | met |
+| core clock at SS, top, flow | setup slack at least 0 | -0.2 ps (TNS -0.2 ps), hold +11.9 ps; the flow's own extraction, which reads slightly worse than the sign-off's | top-31 | missed in the flow only |
 | flat timing across both levels (own check) | slack at least 0, both modes, SS and FF | func SS setup +5.9 ps at `key_ready[7]`, FF hold +10.5 ps; each corner reads the sign-off's parasitics of that corner, and the port budgets count from the top's own registers | `make flat-timing` on top-26 | met |
 | latency, key accepted to result | at most 9 cycles | 9 in every bench run | testbench, sign-off bench | met |
 | lookups per cycle, less one per table write | write-stall excess 0 | 224 in the workload run, 2,072 in the rebuild of `+test=seed_clear` | testbench | missed |
 | sustained lookup rate | recorded | 7.850 keys per cycle | `+test=workload` | recorded |
 | insertion with all migrations | at most 64 cycles | 37 without residents, 133 for 16 movers | `+test=worst_insert` | missed |
 | flows per slice | 2,048 | 2,048 of 2,048 stored and found on both lanes after a PRESET rebuild; median 255 before the first refusal with cleared counters, which is documented behaviour | `+test=seed_clear`, model tests `fill` and `preset` | met through the rebuild rule |
-| SLVT share of cells | at most 35% | 10.5% of the design (slice 8.1%, top's own cells 16.2%) | `make vt-share` on top-26 | met |
+| SLVT share of cells | at most 35% | 10.0% of the design (slice 8.1%, top's own cells 14.3%) | `make vt-share` on top-31 | met |
 | idle standard-cell power | at most 15% of full load | 5.68% (11.93 of 210.06 mW at SS, busy window 3,714 to 6,263 ns, idle window 6,279 to 6,574 ns of `+test=workload`) | `make power-ratio` on top-26 | met |
 | static IR drop, slice share (estimate) | 1.0% at peak | VDD 0.512%, VSS 0.469% | sign-off slice-18 | met |
 | static IR drop, top share (estimate) | 1.4% at peak | sign-off: 3.173% (VDD) and 4.787% (VSS) at the slices' single nodes, listed with a reason starting 'tool:'; own check with each slice's current spread over its pins: VDD 1.289%, VSS 1.742% in the die's south corners | sign-off top-28, `make ir-top` on top-26 | missed |
@@ -68,18 +83,18 @@ layouts of slice-16 and top-26. Run top-29's column is in `runs/top-29.rst`.
 | utilization, keep-outs | 62% at the start | slice 77.7% of the free area at the end, top 10.2%; no cell in a macro halo | `make layout-figures` on top-26 | recorded |
 | clock insertion delay | recorded | slice 292 to 358 ps at its registers (mean 336 ps); top `core_clk` 289 to 657 ps over its registers and the slices' clock pins (mean 627 ps), `cfg_clk` 386 to 404 ps | `make layout-figures` on top-26 | recorded |
 | port skew at the sign-off | at most 37.0 ps in func mode | slice 23.9 ps; top 39.3 ps at `result_tag_q[114]`, 19 of 232 port registers over (45.4 ps and 30 in top-21) | sign-off slice-18, top-28 | slice met, top missed |
-| slew and capacitance | Liberty's limits, 0.32 ns slew | slice: none over; top: 306 pins over at SS (102 at TT, 72 at FF), worst 1.172 ns at a locator read-data gate's `SE` pin; 211 pins at SS on the layout of top-29 | sign-off slice-18, top-28, top-29 (slack and electrical only) | top missed |
-| equivalence of the final netlists with the RTL | proved | both levels proved | `make equivalence` on top-26, sign-off equiv | met |
+| slew and capacitance | Liberty's limits, 0.32 ns slew | slice: none over; top: 196 pins over at SS (68 at TT, 45 at FF), worst 0.679 ns at a locator read-data gate's `SE` pin; 306 pins on top-26 | sign-off slice-19, top-32 on top-31, top-28 on top-26 | top missed |
+| equivalence of the final netlists with the RTL | proved | both levels proved | `make equivalence` on top-31, sign-off equiv | met |
 | coverage | 90% of lines and branches | slice 100% and 100%; top passes (figures in the run's report) | sign-off slice-18, top-28 | met |
 | mutants | sign-off's bars | slice 28 of 30 and 17 of 20; top passes, with 28 caught and 2 hanging the bench in the first draw and one survivor in the control draw; the survivors left change nothing at the top's ports (below) | sign-off slice-18, top-27 | met |
-| scan shift through every chain | every chain passes | 36 chains at the top (51,228 flops), 8 in the slice (8,799) | `make scan-shift` on top-26 | met |
-| no control output unknown after reset | none unknown | none in 2,300 cycles (top) and 400 (slice) | `make four-state` on top-26 | met |
+| scan shift through every chain | every chain passes | 36 chains at the top (51,228 flops), 8 in the slice (8,799) | `make scan-shift` on top-31 | met |
+| no control output unknown after reset | none unknown | none in 2,300 cycles (top) and 400 (slice) | `make four-state` on top-31 | met |
 | memory BIST on the netlist, planted fault | BIST passes, the fault fails it | the bench and its BIST run pass on the synthesized and final netlists of both levels; the top's planted-fault check had not reported in top-28 when this was written (it made the bench fail in top-21) | sign-off gatesim of slice-18 and top-28 | met on the netlists, fault not re-run |
 | DRC and LVS | no class beyond a stock block's | slice: both pass; top: LVS passes, DRC finds no judged marker in the 688 of 3,440 windows that its deck ran on (the 1.8 um M8 and M9 straps meet M9.W.5, which the 5.6 um straps of top-21 broke with 32 markers) | sign-off slice-18, top-28 | met |
 | hand-off views | views of both levels, each checked | abstract and budget checks pass on both levels; every SDC, netlist and SPEF reads back | `make handoff` on top-26 | met |
 
 `runs/` holds the table of layout runs and a record of each run that decided
-something; `runs/top-28.rst` has this release's sign-off, `runs/top-27.rst` its own checks, and
+something; `runs/top-32.rst` has the current layout's sign-off as far as it ran, `runs/top-28.rst` this release's, `runs/top-27.rst` its own checks, and
 `runs/handoff-02.rst` its hand-off views. `runs/signoff_excerpts.rst` has the sign-off command's printed
 results, and `runs/signoff.csv` the figures of the recorded runs.
 
@@ -113,22 +128,23 @@ Open, each with its figure and cause in `signoff/pending`:
   The engine runs one command at a time. The pipelined engine that meets
   both is planned and reviewed in the specification (Update engine and the
   design review), and has no RTL yet;
-- slew at the top, 306 pins over 0.32 ns at SS on top-26, on `scan_en`,
-  which that flow held constant and never buffered, and on the routed
-  repair's own buffers on the engine's buses; 211 on top-29, whose placement
-  buffers `scan_en` but whose later stages leave its tree alone;
+- slew at the top, 196 pins over 0.32 ns at SS on top-31 (306 on top-26).
+  The worst are `SE` pins of locator gates that the clock tree builder moves
+  away from their scan enable buffers, which the clock tree stage repairs
+  only on fresh estimates (run top-34). The rest are nets of the engine's
+  answer buses that the router takes far round the channel under the
+  locators, whose horizontal tracks are short;
 - the top's IR drop. The sign-off draws each slice's current at one node,
   so both of its IR items carry a reason starting 'tool:', and the project's
   own check, `make ir-top`, stands in for them. It meets the 1.4% share on
   VDD (1.289%) and misses it on VSS (1.742%) in the die's two south corners,
   whose bump sites both belong to VDD;
 - the outline, 2.13 to 1 against about 2.5 to 1, after three outlines;
-- the flow's own setup slack at the top, -1.7 ps on top-26, where the
-  sign-off reads +9.9 ps on the same layout, and -1.1 ps on top-29, where the
-  sign-off reads -1.4 ps on one endpoint;
+- the flow's own setup slack at the top, -0.2 ps on top-31, where the
+  sign-off reads +9.3 ps on the same layout;
 - the port skew of the top's result registers, 39.3 ps against 37.0 ps.
 
-Not yet reported for the layout of top-26, because run top-28 was still in its routing check when this was written: routing, the goals (the die-area goal among them), the planted fault and the record.
+Not yet reported for the current layout (top-31): DRC, LVS, routing, the port skew, the goals (the die-area goal among them), the planted fault, the record, and the project's flat timing, `make ir-top` and power ratio, which read the top sign-off's parasitics and power tables.
 
 Known weaknesses, not covered by a failing check:
 
