@@ -49,7 +49,7 @@ the current one:
   (`runs/top-32.rst`). The IR items were tried again on the layout of top-34
   and still draw each slice at one node.
 
-Runs top-30, top-33 and top-34 tried three further changes for the slew and
+Runs top-30, top-33, top-34 and top-35 tried four further changes for the slew and
 are not adopted (`runs/`). A clean `make signoff` today judges the layout of
 top-31, and runs the project's own checks after the command.
 
