@@ -41,7 +41,7 @@ help:
 	@echo "make power-ratio      idle against full-load standard-cell power, final netlists"
 	@echo "make vt-share         SLVT share of the final netlists"
 	@echo "make layout-figures   utilization, keep-outs, clock skew and insertion delay"
-	@echo "make signoff          the sign-off command on both levels, slice first, then the own checks"
+	@echo "make -j2 signoff      the sign-off command on both levels, the slice beside the top's flow, then the own checks"
 
 test:
 	scripts/ci.sh
@@ -62,16 +62,28 @@ endif
 check-floorplan:
 	scripts/check_floorplan.sh $(FLOORPLAN_DEF)
 
-# The whole sign-off, slice first since the top reads its result, then the
-# project's own checks on the same build. Flat timing, the top's drop and
-# the power ratio read the sign-off's parasitics and power tables, so they
-# come last. Every step runs even where one before it failed.
+# The whole sign-off. The slice's run goes beside the top's flow (make -j2
+# signoff), and the top's follows it, since the top reads the slice's verdict.
+# The project's own checks come last, because flat timing, the top's drop and
+# the power ratio read the sign-off's parasitics and power tables. Every step
+# runs even where one before it failed, and each level's exit status is kept
+# beside its reports.
 OWN_CHECKS = flow-gate check-floorplan equivalence scan-shift four-state flat-timing ir-top power-ratio vt-share
+SLICE_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
+SIGNOFF_RECORD ?= --record
 
-signoff: flow
+build/signoff/fle_slice.status: fle_slice-gds fle_slice-views
+	@mkdir -p build/signoff
+	signoff run signoff/fle_slice.toml -j $(SLICE_SIGNOFF_JOBS) $(SIGNOFF_RECORD); echo $$? > $@
+
+build/signoff/fle_top.status: build/signoff/fle_slice.status flow
+	signoff run signoff/fle_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); echo $$? > $@
+
+signoff: build/signoff/fle_top.status
 	@failed=""; \
-	signoff run signoff/fle_slice.toml -j $(SIGNOFF_JOBS) || failed="$$failed fle_slice"; \
-	signoff run signoff/fle_top.toml -j $(SIGNOFF_JOBS) || failed="$$failed fle_top"; \
+	for level in $(FLOW_LEVELS); do \
+	  [ "$$(cat build/signoff/$$level.status)" = 0 ] || failed="$$failed $$level"; \
+	done; \
 	for check in $(OWN_CHECKS); do \
 	  echo "signoff: own check $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \

@@ -219,7 +219,7 @@ every testbench run passed with it.
 | `make flat-timing` | both levels timed flat, both modes at SS and FF |
 | `make power-ratio`, `make vt-share`, `make layout-figures`, `make ir-maps` | idle power ratio, SLVT share, utilization, keep-outs, skew and insertion delay, and the drop maps |
 | `make ir-top` | the top's static drop with each slice's current spread over its pins as its own sign-off draws it (`scripts/ir_top/README.rst`) |
-| `make signoff` | the whole sign-off, slice first |
+| `make -j2 signoff` | the whole sign-off: the slice's run beside the top's flow, then the top's, then the own checks |
 
 CI calls `.ci/run`, which installs what is missing and runs `make test`.
 Checks that do not wait for each other run side by side. Those in the
