@@ -3,14 +3,14 @@ Irenal-FLE
 
 Irenal-FLE is the exact-match flow lookup engine of a router's flow
 classification stage, built in the ASAP7 PDK for 1.35 GHz. It looks up flow
-keys on eight lanes and names, for each, the one flow record that the next
-stage fetches.
+keys on eight lanes and returns, for each key, the ID of the one flow record
+that the next stage fetches.
 
 .. list-table::
    :header-rows: 1
 
    * - document
-     - for
+     - contents
    * - `Specification <specification.html>`_ (``doc/specification.rst``)
      - the design, its clocks and resets, floorplan, budgets and measured
        figures

@@ -476,32 +476,42 @@ Clocks
      - 500 MHz (2.0 ns), asynchronous to ``core_clk``
      - 100 MHz
 
-Every port budget below counts from the mean clock arrival at the top's own
+Every port budget counts from the mean clock arrival at the top's own
 registers, not from the clock pin. The block's timing assumes that the
 registers of the parser, the record-fetch stage and the configuration host
-see each edge at that mean. You must therefore deliver
-each clock to the block's pin earlier than to those registers, by the
-block's mean insertion delay. The top does the same for each slice, whose
-clock pin gets its edge 322.1 ps (the slice's own mean, slice-16) before the
-top's mean.
+see each edge at that mean. You must therefore deliver each clock to the
+block's pin earlier than to those registers, by the block's mean insertion
+delay. The top does the same for each slice, whose clock pin gets its edge
+322.1 ps (the slice's own mean, slice-16) before the top's mean.
 
-On the final layout of run top-26, with the sign-off's extraction, the mean
-arrival at the top's own registers is 613.4 ps after the pin for
-``core_clk`` and 385.9 ps for ``cfg_clk`` at the slow corner, and 364.9 ps
-and 241.3 ps at the fast corner (``make flat-timing``). The global route's
-own estimate had put the ``core_clk`` mean at 648.3 ps.
+The table gives the mean arrival at the top's own registers after the pin,
+measured by ``make flat-timing`` on the final layout of run top-26 with the
+sign-off's extraction. The global route's own estimate had put the
+``core_clk`` mean at 648.3 ps.
+
+.. list-table:: Mean clock arrival at the top's registers, top-26, in ps
+   :header-rows: 1
+
+   * - clock
+     - slow corner
+     - fast corner
+   * - ``core_clk``
+     - 613.4
+     - 364.9
+   * - ``cfg_clk``
+     - 385.9
+     - 241.3
 
 Port budgets
 ------------
 
-Each budget is the external delay that the block leaves to you, counted from
-the mean clock arrival of its clock. An input budget is the time from that
-edge to the data at the pin, and an output budget the time from the pin to
-your capturing register, setup included. The block assumes that a
-``BUFx2_ASAP7_75t_L`` drives each input, the clock ports included, and that
-each output drives 4 fF. Every budget has a minimum of 0 ps, so you must
-meet hold on your side as if your register and the block's shared the mean
-edge.
+Each budget is the external delay that the block leaves to you. An input
+budget is the time from the mean clock edge to the data at the pin, and an
+output budget the time from the pin to your capturing register, setup
+included. The block assumes that a ``BUFx2_ASAP7_75t_L`` drives each input,
+the clock ports included, and that each output drives 4 fF. Every budget has
+a minimum of 0 ps, so you must meet hold on your side as if your register
+and the block's shared the mean edge.
 
 .. list-table::
    :header-rows: 1
@@ -555,15 +565,15 @@ edge.
      -
      - tester, 0 in functional mode
 
-Within the block, a key has 740.7 - 22 - 300 = 418.7 ps from its pin to the
-slice's first register, setup included. The clock uncertainty is 22 ps on
-``core_clk`` and 60 ps on ``cfg_clk`` for setup and 8 ps for hold, with 5%
-on-chip variation on cells and nets. ``key_ready`` is a register output that
-depends on no input of the cycle, and so is ``cfg_in_tready``.
+The clock uncertainty is 22 ps on ``core_clk`` and 60 ps on ``cfg_clk`` for
+setup and 8 ps for hold, with 5% on-chip variation on cells and nets. Within
+the block, a key therefore has 740.7 - 22 - 300 = 418.7 ps from its pin to
+the slice's first register, setup included. ``key_ready`` and
+``cfg_in_tready`` are register outputs that depend on no input of the cycle.
 
 The handshake of the key lanes leaves the slices almost no margin at these
-budgets, and the top does not meet setup at them yet (see Open items), so
-the block cannot give up any part of its share.
+budgets, and the top does not meet setup at them yet (see Open items). The
+block cannot give up any part of its share.
 
 Resets
 ------
@@ -639,10 +649,10 @@ which you compute off line from the interface (Lookup function). For slice
    such buckets first, and among a flow's choices the least loaded word. A
    flow with no such bucket takes the bucket with the fewest other flows, in
    a word with room.
-#. Set every counter of the slice's four banks (256 words each, 32 counters
-   a word, offset ``k`` in bits ``[4k+3:4k]``): 0 for a chosen bucket, 2 for
-   a chosen bucket that other flows hash to as well, and 8 for every other
-   bucket.
+#. Set every counter of the slice's four banks. A bank holds 256 words of
+   32 counters, with the counter at offset ``k`` in bits ``[4k+3:4k]``. Set
+   a chosen bucket to 0, or to 2 if other flows hash to it as well, and
+   every other bucket to 8.
 #. Send PRESET (opcode 0x08) for each of the 1,024 words. The header carries
    the slice in bits 9:8, the bank in bits 11:10 and the word address in bits
    23:16. Beat 1 holds word bits 63:0 and beat 2, with ``cfg_in_tlast`` at
@@ -687,13 +697,6 @@ final databases of ``make flow`` and depends on the flow's final outputs, so
 it runs nothing of the flow when the layout is up to date. None of the views
 is committed. Run ``make LEVEL-handoff`` for one level.
 
-If your build folder holds copies of a finished run's final files
-(``9_final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final.gds``
-and the slice's ``views/``) but not the stage databases, run ``make handoff
-HANDOFF_PREBUILT=1``. The hand-off then takes those files as they stand and
-asks none of the flow's rules, which would otherwise start the layout again
-from synthesis.
-
 .. list-table::
    :header-rows: 1
    :widths: 14 26 60
@@ -721,8 +724,8 @@ from synthesis.
        clock-to-output times stand in the groups that have an ``sdf_cond``
    * - clock insertion
      - ``LEVEL_ss_insertion.tcl`` and the same for ``tt`` and ``ff``
-     - the mean clock arrival at the block's registers, from which every
-       port budget counts, for ``core_clk`` and at the top also ``cfg_clk``
+     - the mean clock arrival at the block's registers, for ``core_clk`` and
+       at the top also ``cfg_clk``
    * - netlist
      - ``LEVEL.v``
      - the routed netlist with scan, clock tree and repair, without taps,
@@ -745,15 +748,22 @@ no RC corner. Use it at every corner.
 
 The SDC of a mode is ``constraints/LEVEL.MODE.sdc`` with every file that it
 sources (``fle_derate.sdc``, ``LEVEL.ports.sdc`` and, at the top,
-``fle_top.crossings.sdc``), read by the router on the final layout with its
-parasitics at SS and written out again. The files in ``constraints/`` take
-each port budget from the register nearest the mean clock arrival through a
-helper of the sign-off command. In the written file that register stands as
-a ``-reference_pin`` of the netlist, so you need no helper to read it. Scan
-enable and test mode are held as the mode holds them, the inputs carry the
-``BUFx2_ASAP7_75t_L`` driver and the outputs the 4 fF load of the budgets.
-The reference register belongs to this layout, so take the SDC again with
-every new layout.
+``fle_top.crossings.sdc``). The router reads it on the final layout with its
+parasitics at SS and writes it out again. The files in ``constraints/`` find
+the register nearest the mean clock arrival through a procedure of the
+sign-off command and count each port budget from it. In the written file
+that register stands as a ``-reference_pin`` of the netlist, so the file
+reads without the sign-off command. Scan enable and test mode are held as
+the mode holds them, and the ports carry the driver and load of the budgets.
+The reference register belongs to this layout, so you must take the SDC
+again with every new layout.
+
+If your build folder holds copies of a finished run's final files
+(``9_final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final.gds``
+and the slice's ``views/``) but not the stage databases, run ``make handoff
+HANDOFF_PREBUILT=1``. The hand-off then takes those files as they stand and
+asks none of the flow's rules, which would otherwise start the layout again
+from synthesis.
 
 Checks
 ~~~~~~
@@ -771,14 +781,13 @@ that fails. Each was seen to fail on the broken small cases in
      - passes when
    * - abstract (``scripts/handoff/check_abstract.py``)
      - ``LEVEL.lef``, ``final.def``, ``LEVEL.v``, ``LEVEL.gds``
-     - every port of the netlist has a pin of the same direction in the DEF
-       and in the LEF, every pin shape of the DEF lies within a LEF shape of
-       the same pin on the same layer, every LEF pin shape lies inside the
-       outline, supply pins that the DEF has as special nets only (the
-       top's, fed at bumps) lie inside it too, the LEF's size equals the
-       DEF's die to 1 nm, and the GDS has
-       one top cell of the level's name within the die, with no empty cell
-       but the SRAM macros
+     - Every port of the netlist has a pin of the same direction in the DEF
+       and in the LEF. Every pin shape of the DEF lies within a LEF shape of
+       the same pin on the same layer, and every LEF pin shape lies inside
+       the outline, as do the supply pins that the DEF has as special nets
+       only (the top's, fed at bumps). The LEF's size equals the DEF's die
+       to 1 nm. The GDS has one top cell of the level's name within the die,
+       and no empty cell but the SRAM macros
    * - budgets (``scripts/handoff/check_budgets.py``)
      - ``LEVEL_ss.lib``, ``LEVEL_ff.lib``, ``LEVEL.func.sdc``, the insertion
        files
@@ -1027,13 +1036,16 @@ not as its final margins.
 
 
 At the top, the key inputs run straight to the slices' registers, so their
-figures hold the slice's view inside the top's. ``scan_en``, ``test_mode``
-and ``scan_in`` are held at 0 and ``scan_out`` is cut in the functional
-mode, the resets are bounded by their own path delays, and the flow-ID bits
-that are 0 for a lane's slice are tied in the view. None of these is
-checked. Where the view gives an output without arcs as the same signal as
-another (``res_hit`` of lanes 2 to 7, ``cfg_out_tvalid``), the check reads
-the other's arcs.
+figures hold the slice's view inside the top's. These ports are not checked:
+
+- ``scan_en``, ``test_mode`` and ``scan_in``, held at 0 in the functional
+  mode, and ``scan_out``, which that mode cuts
+- the resets, bounded by their own path delays
+- the flow-ID bits that are 0 for a lane's slice, tied in the view
+
+Where the view gives an output without arcs as the same signal as another
+(``res_hit`` of lanes 2 to 7, ``cfg_out_tvalid``), the check reads the
+other's arcs.
 
 What is not checked
 ~~~~~~~~~~~~~~~~~~~
@@ -1064,14 +1076,14 @@ Views against the netlist
 
 In run handoff-01 the slice's SS view was also compared with a reading of
 its hand-off netlist, SPEF and functional SDC in OpenSTA. The view's setup
-and hold arcs carry the SDC's 5% derates: at ``key_flow[227]`` the view gives
-a setup of -69.7 ps and the netlist -68.2 ps. Its clock-to-output arcs are
-nominal. The netlist gives ``key_ready[1]`` a late arrival of 667 ps from the
-clock port, 1.05 times the view's 636.1 ps, and an early one 0.95 times the
-view's. The netlist reading also counts every budget from the reference
-register's own arrival (307.2 ps early, 352.5 ps late) and not from the mean
-of 322.1 ps. The two effects cancel at the late outputs and add up at the
-inputs:
+and hold arcs carry the SDC's derates. At ``key_flow[227]``, for example,
+the view gives a setup of -69.7 ps and the netlist -68.2 ps. The view's
+clock-to-output arcs are nominal. The netlist gives ``key_ready[1]`` a late
+arrival of 667 ps from the clock port, 1.05 times the view's 636.1 ps, and
+an early one 0.95 times the view's. The netlist reading also counts every
+budget from the reference register's own arrival (307.2 ps early, 352.5 ps
+late) and not from the mean arrival. The two effects cancel at the late
+outputs and add up at the inputs.
 
 .. list-table:: slack in ps, slice at SS
    :header-rows: 1
@@ -1124,6 +1136,7 @@ more generous. If your timer derates the block's arcs by the SDC's
 does, while the setup and hold arcs, which are checks, are left as they are.
 Time the two levels flat (``make flat-timing``) before you rely on a margin
 of that size.
+
 Power
 -----
 
@@ -1216,12 +1229,12 @@ Scan
 ----
 
 The design has full scan, with 36 chains that you shift through
-``scan_in`` and ``scan_out``. In shift mode, drive both clock ports at
-100 MHz and hold ``scan_en`` and ``test_mode`` at 1. In functional mode both
-must be 0, because ``scan_en`` opens every clock gate and holds every SRAM's
-chip enable low. A chain never mixes the two clocks. The chains are stitched
-in the layout, so only the netlists shift, and the RTL ties ``scan_out``
-to 0.
+``scan_in`` and ``scan_out``. In shift mode, drive both clock ports at their
+scan shift rate (see Clocks) and hold ``scan_en`` and ``test_mode`` at 1. In
+functional mode both must be 0, because ``scan_en`` opens every clock gate
+and holds every SRAM's chip enable low. A chain never mixes the two clocks.
+The chains are stitched in the layout, so only the netlists shift, and the
+RTL ties ``scan_out`` to 0.
 
 .. list-table::
    :header-rows: 1
@@ -1267,27 +1280,26 @@ drop.
 Open items
 ----------
 
-The block is not signed off. The README's Targets and results table gives
-every target with its latest figure and the run that measured it, and
-``signoff/pending`` lists each open miss with its figure and cause. Read
-both before you plan around the block, because their figures change with
-every run. The misses that reach the chip are these:
+Run top-39, the whole sign-off of the release build, passes timing, slew,
+port skew, DRC, LVS and routing at the top. It signs off the layout of
+top-31 with the engineering change of top-38. The block is still not signed
+off. The README's Targets and results table gives every target with its
+latest figure and the run that measured it, and ``signoff/pending`` lists
+each open miss with its figure and cause. Their figures change with every
+run, so read both before you plan around the block. These misses reach the
+chip:
 
-* the ``key_ready`` outputs at the slow corner, which flat timing of both
-  netlists misses by 5.84 ps at ``key_ready[2]``, while the top's own
-  sign-off, which times the slices through their views, passes them;
-* the capacity of a slice filled by plain inserts, which the PRESET rebuild
-  works around;
-* lookup stalls beyond one acceptance per table write, because each engine
-  table read costs the even lane of its slice a slot;
-* the time from an insert to the first lookup that sees it, which exceeds
-  64 cycles for the worst inserts, those that move many residents;
-* the top's static IR drop on VSS in the die's two south corners (1.733%
-  of the supply against the top's 1.4% share, by the project's own check),
-  which adds to the slices' own drop at their south-west and south-east
-  pins;
-* the outline's ratio of 2.13 to 1 against about 2.5 to 1.
-
-The whole sign-off of the release build (run top-39, the layout of top-31
-with the engineering change of top-38) passes timing, slew, port skew, DRC,
-LVS and routing at the top.
+* The ``key_ready`` outputs at the slow corner. Flat timing of both
+  netlists misses them by 5.84 ps at ``key_ready[2]``, while the top's own
+  sign-off passes them because it times the slices through their views.
+* The capacity of a slice filled by plain inserts, which the PRESET rebuild
+  works around.
+* Lookup stalls beyond one acceptance per table write, because each engine
+  table read costs the even lane of its slice a slot.
+* The time from an insert to the first lookup that sees it, which exceeds
+  64 cycles for the worst inserts, those that move many residents.
+* The top's static IR drop on VSS in the die's two south corners, 1.733% of
+  the supply by the project's own check against the top's share (see
+  Power). It adds to the slices' own drop at their south-west and
+  south-east pins.
+* The outline's ratio of 2.13 to 1 against about 2.5 to 1.

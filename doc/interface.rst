@@ -2,17 +2,16 @@ Irenal-FLE interface
 ====================
 
 ``fle_top`` looks up a 320-bit flow key on each of eight key lanes and
-answers every key with a hit bit and a 13-bit flow ID nine cycles later. It
-is configured over a 64-bit AXI4-Stream pair in its own clock domain. Four
+answers every key with a hit bit and a 13-bit flow ID. It is configured over
+a pair of 64-bit AXI4-Stream interfaces in its own clock domain. Four
 hardened slices (``fle_slice``) hold the lookup tables, and an update engine
-at the top writes them through each slice's table agent. This page gives
-what you see at the ports of ``fle_top`` and at the boundary of the hardened
-``fle_slice``, as the RTL in ``rtl/`` behaves, so that you can write a
-checker from it. The testbench and the reference model are written from it.
+at the top writes them through each slice's table agent.
 
-The specification's Update engine section (Irenal-FLE specification) plans
-a pipelined engine that has no RTL yet. Everything here is the RTL of this
-release, whose engine runs one command at a time.
+The behaviour given here is that of the RTL in ``rtl/``, seen at the ports of
+``fle_top`` and of the hardened ``fle_slice``. You can write a checker from
+it, and the testbench and the reference model are written from it. The engine
+of this release runs one command at a time. The pipelined engine planned in
+Irenal-FLE specification, Update engine, has no RTL yet.
 
 Conventions
 -----------
@@ -79,8 +78,8 @@ Top-level ports
      - 8
      - core
      - 0
-     - lane ``n`` takes the key at this edge. A register in the slice, it
-       depends on no input of the cycle
+     - lane ``n`` takes the key at this edge. It is driven by a register in
+       the slice and depends on no input of the same cycle
    * - ``key_flow``
      - in
      - 2560
@@ -142,20 +141,20 @@ Top-level ports
      - cfg
      - 0
      - the decoder takes the beat at this edge. It comes from registers
-       only and never depends on ``cfg_in_tvalid``
+       only and does not depend on ``cfg_in_tvalid``
    * - ``cfg_out_tdata``
      - out
      - 64
      - cfg
      - kept
-     - response beat. It keeps the last beat after that beat is taken, and
-       it has no reset, so it is unknown until the first response
+     - response beat. It has no reset and keeps the last beat after that
+       beat is taken. It is unknown until the first response
    * - ``cfg_out_tvalid``
      - out
      - 1
      - cfg
      - 0
-     - a response beat is offered. Only ``cfg_rst_n`` resets it
+     - a response beat is offered
    * - ``cfg_out_tlast``
      - out
      - 1
@@ -180,7 +179,8 @@ Top-level ports
      - 1
      -
      -
-     - holds each slice's root clock gate open; 0 in functional mode
+     - holds each slice's root clock gate open. It must be 0 in functional
+       mode
    * - ``scan_in``
      - in
      - 36
@@ -196,32 +196,32 @@ Top-level ports
        the layout, so only the netlists shift
 
 The "in reset" column gives the value that an output takes during a reset of
-its own domain. The edges at which each output reaches it are in Resets.
+its own domain, and Resets gives the edge at which it gets there.
 ``res_valid``, ``res_hit``, ``res_flow_id`` and ``res_tag`` of a lane are 0
 in every cycle in which that lane presents no result, so you can compare
 them in every cycle.
 
-Scan chains 0 to 31 are the slices' own, eight a slice (chain ``8*s+c`` is
-chain ``c`` of slice ``s``). Chains 32 to 34 hold the top's ``core_clk``
-registers and chain 35 its ``cfg_clk`` registers. A chain never mixes the
-two clocks.
+Scan chains 0 to 31 belong to the slices, eight to each, and chain ``8*s+c``
+is chain ``c`` of slice ``s``. Chains 32 to 34 hold the top's ``core_clk``
+registers and chain 35 its ``cfg_clk`` registers. No chain mixes the two
+clocks.
 
 Lookup lanes
 ------------
 
-A key is accepted at an edge ``A`` where ``key_valid[n]`` and
-``key_ready[n]`` are both 1. The lane reads the tables at ``A+3``, the slice
-registers the result at ``A+7`` and the top registers it again at ``A+8``.
-``res_*`` of the lane then show it from edge ``A+8`` to edge ``A+9``, at
-which the record-fetch stage samples it, so the latency is 9 cycles from
-idle and under load alike. Results of one lane come out in key order, one
-for each accepted key, with ``res_tag`` equal to the key's tag. A result
-lane has no backpressure.
+Take ``A`` as the edge at which lane ``n`` accepts a key. The lane reads the
+tables at ``A+3``, the slice registers the result at ``A+7`` and the top
+registers it again at ``A+8``. ``res_*`` of the lane then show it from edge
+``A+8`` to edge ``A+9``, at which the record-fetch stage samples it, so the
+latency is 9 cycles from idle and under load alike. Results of one lane come
+out in key order, one for each accepted key, with ``res_tag`` equal to the
+key's tag. A result lane has no backpressure.
 
-``key_ready[n]`` is 1 except in the cycles of this table. Table write cycles
-and engine reads are taken by the slice at an edge ``T`` and use the SRAMs at
-``T+5``. The lane is not ready in the cycle after edge ``T+1``, so no key is
-accepted at ``T+2``, the one acceptance whose read would fall on ``T+5``.
+``key_ready[n]`` is 1 except in the cycles of the table below. The slice
+takes table write cycles and engine reads at an edge ``T`` and uses the SRAMs
+for them at ``T+5``. The lane is not ready in the cycle after edge ``T+1``,
+so no key is accepted at ``T+2``, which is the one acceptance whose read
+would fall on ``T+5``.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +232,8 @@ accepted at ``T+2``, the one acceptance whose read would fall on ``T+5``.
      - ``key_ready`` is 0
    * - core reset
      - both
-     - from edge 6 of the assertion to edge 263 of the release (see Resets)
+     - from the assertion until the table clear after the release is done,
+       at the edges given in Resets
    * - CLEAR of the slice
      - both
      - 260 consecutive cycles, from ``T+1`` to ``T+261``
@@ -246,8 +247,8 @@ accepted at ``T+2``, the one acceptance whose read would fall on ``T+5``.
      - ``2s`` only
      - one cycle, after ``T+1``. The read uses the table copy of lane ``2s``
 
-Every command costs the lanes of its own slice these cycles, and no cycle of
-any other slice:
+Each command costs the lanes of its slice the cycles below, and it costs the
+other slices nothing.
 
 .. list-table::
    :header-rows: 1
@@ -277,8 +278,9 @@ any other slice:
    * - SEED, NOP, QUERY, MALFORMED, BAD_OPCODE
      - none
 
-So lane ``2s+1`` loses exactly the slice's table write cycles outside reset,
-CLEAR and BIST, and lane ``2s`` loses those and one cycle per engine read.
+Outside reset, CLEAR and BIST, lane ``2s+1`` therefore loses one acceptance
+for each table write cycle of its slice, and lane ``2s`` loses one more for
+each engine read.
 
 Both lanes of a slice may carry the same key in one cycle. They read
 separate copies of the tables, which every write changes together, so they
@@ -288,21 +290,21 @@ What a lookup sees
 ~~~~~~~~~~~~~~~~~~
 
 A lookup sees the tables as they stand at its read, three edges after its
-acceptance. The cycle of a table write is not visible at the ports, so a
-checker places each command between two port events:
+acceptance. The cycle of a table write is not visible at the ports, so your
+checker must place each command between two port events:
 
-* a key accepted before the command's last beat is taken on ``cfg_in`` sees
-  the tables without the command;
-* a key accepted after the command's response is first offered on
-  ``cfg_out`` sees them with the command and every earlier one done;
-* a key accepted in between sees one or the other. Every write cycle of one
-  command lies in consecutive SRAM cycles in which no key is read, so a
+* A key accepted before the command's last beat is taken on ``cfg_in`` sees
+  the tables without the command.
+* A key accepted after the command's response is first offered on
+  ``cfg_out`` sees them with the command and every earlier one done.
+* A key accepted in between sees one or the other. The write cycles of one
+  command lie in consecutive SRAM cycles in which no key is read, so a
   lookup sees a whole insert or none of it.
 
 For CLEAR and BIST you can place the change more closely. A key accepted
 before ``key_ready`` of the slice falls sees the old tables and gets its
 result as usual, and a key accepted after it rises again sees empty tables.
-The command's response comes much later, after the locators are done.
+The command's response comes much later, once the locators are done.
 
 Lookup function
 ---------------
@@ -310,12 +312,14 @@ Lookup function
 The slice's seeds are five 32-bit values ``seed[h]``. For ``h`` from 0 to 4:
 
 #. ``crc`` is the CRC-32 of the key with polynomial ``POLY[h]``, initial value
-   0, no reflection and no final XOR, over key bits 319 down to 0. Per bit
-   ``i``: ``fb = crc[31] ^ key[i]``, then ``crc = (crc << 1) ^ (fb ? POLY[h] : 0)``.
+   0, no reflection and no final XOR, over key bits 319 down to 0. For each
+   bit ``i``, ``fb = crc[31] ^ key[i]`` and then
+   ``crc = (crc << 1) ^ (fb ? POLY[h] : 0)``.
 #. ``x = crc ^ seed[h]``.
-#. Two rounds, each an S-box layer followed by a bit permutation. The S-box
-   replaces every nibble ``x[4j+3:4j]`` by ``SBOX[nibble]``. The permutation
-   moves bit ``i`` to bit ``(7*i) % 32``.
+#. ``x`` passes through two rounds, each an S-box layer followed by a bit
+   permutation. The S-box replaces every nibble ``x[4j+3:4j]`` by
+   ``SBOX[nibble]``, and the permutation moves bit ``i`` to bit
+   ``(7*i) % 32``.
 #. ``hash[h]`` is the result.
 
 .. list-table::
@@ -336,9 +340,9 @@ offset ``idx[b][4:0]``.
 A counter word holds the 4-bit counters of 32 buckets, offset ``k`` in bits
 ``[4k+3:4k]``.
 
-A pointer word holds the four slots of 32 buckets, slot ``j`` (0 to 3) in
-bits ``[29j+28:29j]``. Its bits 127:116 are written as 0 and lookups ignore
-them.
+A pointer word holds four slots shared by its 32 buckets, with slot ``j``
+(0 to 3) in bits ``[29j+28:29j]``. Its bits 127:116 are written as 0 and
+lookups ignore them.
 
 .. list-table::
    :header-rows: 1
@@ -355,7 +359,7 @@ them.
      - local flow index
 
 A lookup reads ``c[b]``, the counter of its bucket in each bank, and picks
-``m``, the bank with the lowest counter, the lower bank on a tie. It hits
+the bank ``m`` with the lowest counter, or the lower bank on a tie. It hits
 when a valid slot of word ``idx[m][12:5]`` of pointer bank ``m`` has offset
 ``idx[m][4:0]`` and fingerprint ``fp``, and it returns the local flow index of
 the lowest such slot. The other three banks are not searched. The flow ID is
@@ -379,7 +383,7 @@ with a header beat:
    * - 11:10
      - PRESET: bank
    * - 26:16
-     - local flow index (INSERT, DELETE, QUERY); PRESET takes bits 23:16 as
+     - local flow index (INSERT, DELETE, QUERY). PRESET takes bits 23:16 as
        the word address
    * - 47:32
      - command tag, returned in the response
@@ -411,8 +415,8 @@ A command ignores the header fields that it does not use.
    * - 0x04
      - SEED
      - 4
-     - beat 1 is ``{seed[1], seed[0]}``, beat 2 ``{seed[3], seed[2]}``, beat 3
-       has ``seed[4]`` in bits 31:0 and its bits 63:32 are ignored
+     - beat 1 holds ``{seed[1], seed[0]}`` and beat 2 ``{seed[3], seed[2]}``.
+       Beat 3 holds ``seed[4]`` in bits 31:0, and its bits 63:32 are ignored
    * - 0x05
      - BIST
      - 1
@@ -428,9 +432,8 @@ A command ignores the header fields that it does not use.
    * - 0x08
      - PRESET
      - 3
-     - one counter word of bank ``header[11:10]`` at word address
-       ``header[23:16]``, with word bits 63:0 in beat 1 and bits 127:64 in
-       beat 2
+     - one counter word for the header's bank and word address, with word
+       bits 63:0 in beat 1 and bits 127:64 in beat 2
 
 Every other opcode, 0x00 included, is unknown.
 
@@ -441,23 +444,25 @@ Framing
 The decoder checks every beat against the length that the header's opcode
 gives:
 
-* a header with an unknown opcode is answered with BAD_OPCODE, whatever its
+* A header with an unknown opcode is answered with BAD_OPCODE, whatever its
   ``tlast``. If its ``tlast`` is 0, the beats that follow are dropped up to
-  and including the next beat with ``tlast`` at 1;
-* a beat with ``tlast`` at 1 before the packet's last beat ends the packet
-  there. It is answered with MALFORMED;
-* a last beat with ``tlast`` at 0 is answered with MALFORMED, and the beats
+  and including the next beat with ``tlast`` at 1.
+* A beat with ``tlast`` at 1 before the packet's last beat ends the packet
+  there and is answered with MALFORMED.
+* A last beat with ``tlast`` at 0 is answered with MALFORMED, and the beats
   that follow are dropped up to and including the next beat with ``tlast``
-  at 1, even where they form a whole packet, which then gets no response.
+  at 1. This holds even where they form a whole packet, which then gets no
+  response.
 
 A MALFORMED or BAD_OPCODE packet changes nothing. Its response carries the
 opcode byte and the tag of its header. Dropped beats get no response.
 
 The decoder writes each packet straight into a slot of the four-entry
-command FIFO and publishes it at its last beat or its first error, so:
+command FIFO and publishes it at its last beat or its first error. As a
+result:
 
-* a header waits (``cfg_in_tready`` at 0) while the command FIFO is full;
-* every beat after a taken header, and every dropped beat, is taken at once;
+* A header waits (``cfg_in_tready`` at 0) while the command FIFO is full.
+* Every beat after a taken header, and every dropped beat, is taken at once.
 * ``cfg_in_tready`` is also 0 while the configuration side holds for a reset
   of either domain (see Resets).
 
@@ -465,10 +470,9 @@ Responses
 ---------
 
 Outside a reset, every packet that the decoder does not drop gets exactly
-one response, and responses leave in packet order. A response is one beat, with
-``cfg_out_tlast`` equal to ``cfg_out_tvalid``. Once offered, a beat stays on
-``cfg_out`` with its data unchanged until the host takes it. Only a
-configuration reset withdraws it (see Resets).
+one response, and responses leave in packet order. Once offered, a response
+beat stays on ``cfg_out`` with its data unchanged until the host takes it.
+Only a configuration reset withdraws it (see Resets).
 
 .. list-table::
    :header-rows: 1
@@ -524,7 +528,7 @@ Every field that the table gives for another command is 0, and so are bits
      - DELETE: the flow index is not stored
    * - 0x06
      - BIST_FAIL
-     - BIST: at least one fail bit is set. The tables are cleared all the same
+     - BIST: at least one fail bit is set
    * - 0x07
      - MALFORMED
      - wrong ``tlast``, nothing changed
@@ -574,24 +578,24 @@ INSERT of flow index ``f`` with key ``K`` in slice ``s``:
    and ``t``.
 
 A DELETE of ``f`` answers NOT_FOUND if the locator entry of ``f`` is not
-valid. Otherwise the engine reads the pointer word of the flow's bank and bucket,
-clears to all zeros every valid slot of it whose flow index is ``f`` (there is
-one), writes the word back in one table write cycle and clears the locator
-entry. Counters are left as they are, so a delete does not undo the raise of
-its insert.
+valid. Otherwise the engine reads the pointer word of the flow's bank and
+bucket and clears to all zeros every valid slot in it whose flow index is
+``f``, of which there is one. It writes the word back in one table write cycle
+and clears the locator entry. Counters are left as they are, so a delete does
+not undo the raise of its insert.
 
 QUERY of ``f`` answers with the valid bit and the bank of its locator entry.
 An unused flow index answers OK with bit 42 at 0 and bank 0.
 
 SEED sets the slice's five seeds and leaves its tables alone. The flows
-already stored were placed under the old seeds and will mostly miss, so you
-clear the slice after a SEED before you insert again.
+already stored were placed under the old seeds and will mostly miss, so clear
+the slice after a SEED before you insert again.
 
 PRESET writes one counter word in both copies (one table write cycle) and
 changes nothing else. It lets the control plane rebuild a cleared slice with
-chosen starting counters, so that each flow lands in a bucket of its own
-choosing (see the specification, Capacity). The placement rule, the tie order
-and the slot count are unchanged by it. Note that the lookup picks its bank by
+chosen starting counters, so that every flow lands in a bucket chosen for it
+(Irenal-FLE specification, Capacity). The placement rule, the tie order and
+the slot count are unchanged by it. Note that the lookup picks its bank by
 the counters, so a PRESET that changes which bank of a stored flow has the
 lowest counter makes that flow miss. Nothing checks this.
 
@@ -602,9 +606,9 @@ so it erases every flow of the slice whether it passes or fails.
 
 NOP changes nothing and is answered in order.
 
-The locator entry of a flow is 78 bits, kept in the slice's two 2048x39
-locator SRAMs at the flow index (bits 38:0 in locator 0, bits 77:39 in
-locator 1):
+The locator entry of a flow is 78 bits wide. It is kept at the flow index in
+the slice's two 2048x39 locator SRAMs, with bits 38:0 in locator 0 and bits
+77:39 in locator 1.
 
 .. list-table::
    :header-rows: 1
@@ -660,9 +664,22 @@ after, depending on the phase of the two clocks.
      - 20,491, nearly all of it the March C- test of the locators
        (10 x 2,048 accesses)
 
-An INSERT without residents is seen by a lookup 37 cycles after its last
-beat (``+test=smoke``), and the worst insert of the testbench, with 16
-movers, 133 cycles after it (``+test=worst_insert``).
+A lookup sees an INSERT the following number of cycles after the INSERT's
+last beat:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - insert
+     - cycles
+     - run
+   * - without residents
+     - 37
+     - ``+test=smoke``
+   * - worst of the testbench, 16 movers
+     - 133
+     - ``+test=worst_insert``
 
 Where requests meet
 -------------------
@@ -679,12 +696,13 @@ Where requests meet
        fall in the write cycles. A key read before them sees none of the
        command, one read after sees all of it (What a lookup sees)
    * - lookup and an engine table read
-     - lane ``2s`` loses one acceptance; the read changes nothing
+     - lane ``2s`` loses one acceptance. The read changes nothing
    * - both lanes of a slice on one key
      - both hit or both miss, with the same flow ID
    * - two commands in flight
-     - never happen. The engine finishes a command, response included, before
-       it takes the next. Up to four more wait in the command FIFO
+     - cannot occur, because the engine finishes a command, response
+       included, before it takes the next (Command semantics). Later
+       commands wait in the command FIFO
    * - commands on one flow index back to back (INSERT then DELETE, DELETE
        then INSERT, INSERT then QUERY)
      - run in order, each seeing the one before. The DELETE finds the new
@@ -706,11 +724,11 @@ Where requests meet
        write. A changed counter can make stored flows miss (Command
        semantics)
    * - command during the initialization after a core reset
-     - waits in the command FIFO. The engine takes its first command at
-       edge 2,062 of the release, after the locator clear
+     - waits in the command FIFO until the locator clear is done (see
+       Resets)
    * - lookup during the initialization after a core reset
-     - the lanes are ready from edge 263 of the release, before the engine.
-       Every key misses until the first INSERT
+     - the lanes are ready again once the table clear is done (see Resets),
+       well before the engine. Every key misses until the first INSERT
    * - back-pressure on ``cfg_out`` (``cfg_out_tready`` at 0)
      - the beat on ``cfg_out`` stays. Four more responses wait in the
        response FIFO, then the engine takes no command, the command FIFO
@@ -772,8 +790,8 @@ being the edge before edge 1. Every later key, up to the fall of
 ``key_ready``, gets none. Every command in the FIFOs, the command in the
 engine and every response not yet on ``cfg_out`` are lost without a response,
 and so is a packet that completes before the decoder holds. A response beat
-already on ``cfg_out`` stays there until the host takes it, because only
-``cfg_rst_n`` resets the output register.
+already on ``cfg_out`` stays there until the host takes it, because the core
+reset does not reset the output register.
 
 Configuration reset
 ~~~~~~~~~~~~~~~~~~~
@@ -849,7 +867,8 @@ once on its gated clock. The "in reset" column gives the output values while
      - out
      - 2
      - 0
-     - lane ``l`` takes the key at this edge; a register on the free clock
+     - lane ``l`` takes the key at this edge. It is a register on the
+       free-running clock
    * - ``key_flow``
      - in
      - 640
@@ -1015,22 +1034,22 @@ A request is taken at an edge ``T`` where ``upd_valid`` and ``upd_ready`` are
 both 1. The agent takes at most one request a cycle, executes them in order
 in the SRAM cycle ``T+5``, and answers in order:
 
-* a READ or READ_STAGE taken at ``T`` is answered on ``upd_rsp_*`` from edge
+* A READ or READ_STAGE taken at ``T`` is answered on ``upd_rsp_*`` from edge
   ``T+7`` to edge ``T+8``. A read after a write of the same word returns the
-  new word, even when the two are taken back to back;
+  new word, even when the two are taken back to back.
 * READ_STAGE keeps its counter words at ``T+7``, and a RAISE taken at edge
   ``R`` uses the words kept at or before ``R+3``. Send RAISE only after the
-  READ_STAGE's response;
-* a WRITE_PTR or WRITE_CTR whose ``upd_mask`` is 0 writes nothing, but still
-  costs both lanes one acceptance;
+  READ_STAGE's response.
+* A WRITE_PTR or WRITE_CTR whose ``upd_mask`` is 0 writes nothing, but it
+  still costs both lanes one acceptance.
 * CLEAR and BIST lower ``upd_ready`` at ``T+1`` and raise it again at the
-  edge of their response, ``T+261`` or ``T+2821``. They lower ``key_ready``
-  of both lanes over the same cycles.
+  edge of their response. They lower ``key_ready`` of both lanes over the
+  same cycles.
 
-``key_ready`` of lane ``l`` is 0 after edge ``T+1`` for one cycle for every
-write request (RAISE, WRITE_PTR, WRITE_CTR) and, on lane 0 only, for every
-READ and READ_STAGE. Requests taken back to back give ``key_ready`` at 0 in
-back-to-back cycles.
+Every write request (RAISE, WRITE_PTR, WRITE_CTR) sets ``key_ready`` of both
+lanes to 0 for one cycle, and every READ and READ_STAGE does so on lane 0
+only, in the cycle given in Lookup lanes. Requests taken back to back give
+``key_ready`` at 0 in back-to-back cycles.
 
 How the top drives the agent
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1039,11 +1058,11 @@ The bus between the engine and a slice is registered twice each way. A
 request that the engine raises in a cycle is registered at the next two
 edges and offered to the slice for exactly one cycle, so the slice takes it
 at the third edge. The slice's ``upd_ready`` reaches the engine two edges
-late. The engine does not hold a request. It offers the first
-request of a command only when it has seen ``upd_ready`` of the slice at 1,
-and the later requests of the command without looking, since nothing but a
-reset, CLEAR or BIST lowers ``upd_ready``. Each response reaches the engine
-two edges after the slice registers it.
+late. The engine does not hold a request. It offers the first request of a
+command only when it has seen ``upd_ready`` of the slice at 1, and it sends
+the later requests of the command without checking it, because only a reset,
+CLEAR or BIST lowers ``upd_ready``. Each response reaches the engine two
+edges after the slice registers it.
 
 .. list-table::
    :header-rows: 1
@@ -1079,12 +1098,12 @@ meet. The top never triggers them.
 * **upd_ready falls one cycle late after CLEAR and BIST.** ``upd_ready`` is
   registered, so it is still 1 in the cycle after a CLEAR or BIST is taken
   at ``T``, and a request offered at ``T+1`` is taken. Its SRAM cycle falls
-  under the march and is lost. A table write is dropped (the tables end
-  cleared all the same), a READ or READ_STAGE is answered at ``T+8`` with
-  words that are not those of its address (a READ_STAGE also keeps those
-  words), and a second CLEAR or BIST restarts the march one cycle later, so
-  the two get a single response at the end of the second. The engine waits
-  for the response of every CLEAR and BIST, so it never offers a request in
+  under the march and is lost. A table write is dropped, and the tables end
+  cleared all the same. A READ or READ_STAGE is answered at ``T+8`` with
+  words that are not those of its address, and a READ_STAGE also keeps those
+  words. A second CLEAR or BIST restarts the march one cycle later, and the
+  two get a single response at the end of the second. The engine waits for
+  the response of every CLEAR and BIST, so it does not offer a request in
   that cycle, and a command arriving on ``cfg_in`` meanwhile waits in the
   command FIFO.
 * **RAISE wraps a counter of 15 to 0.** The top refuses such an insert with
@@ -1098,6 +1117,6 @@ Fill limit
 ----------
 
 The placement rule puts most new flows in bank 0, so a slice refuses its
-first insert well before 2,048 flows. The specification (Capacity) gives the
-figure measured by the reference model and the PRESET rebuild that stores all
-2,048.
+first insert well before 2,048 flows. Irenal-FLE specification, Capacity,
+gives the figure measured by the reference model and the PRESET rebuild that
+stores all 2,048.

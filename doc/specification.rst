@@ -9,11 +9,10 @@ The block holds 2,048 flows for each of its four port groups and is configured
 in band over a 64-bit AXI4-Stream pair. It is built in the ASAP7 PDK for
 1.35 GHz at the SS corner (0.63 V, 100 C).
 
-Everything that is seen at the ports is specified in ``doc/interface.rst``:
+The Irenal-FLE interface specifies everything that is seen at the ports:
 the port tables, the packet and response formats, the hash constants, the
-command semantics and the outcome wherever two requests meet. This page
-describes how the design meets that contract and derives its sizes, budgets
-and margins. The sign-off limits are in ``signoff/fle_slice.limits.toml`` and
+command semantics and the outcome wherever two requests meet. The sign-off
+limits are held in ``signoff/fle_slice.limits.toml`` and
 ``signoff/fle_top.limits.toml``.
 
 Levels and names
@@ -43,16 +42,17 @@ All four slice instances use the same RTL and layout with no parameter
 override. Slice ``s`` serves key lanes ``2s`` and ``2s+1``. The block holds 72
 macros: 64 table SRAMs in the slices and 8 locators at the top.
 
-The sizing parameter is ``PIPES`` in ``rtl/fle_pkg.sv``, the number of lookup
-pipelines per slice. It is 2. It may only drop to 1, which halves the lookup
-rate and the table SRAM count, if a slice synthesizes above 110,000 cells,
-the most that sign-off handles in one level in this PDK. The slice
-synthesizes to 48,947 cells, so ``PIPES`` stays 2.
+The number of lookup pipelines per slice is set by ``PIPES`` in
+``rtl/fle_pkg.sv`` and is 2. The only smaller value allowed is 1, which
+halves the lookup rate and the table SRAM count. It is used only if a slice
+synthesizes above 110,000 cells, the most that sign-off handles in one level
+in this PDK. The slice synthesizes to 48,947 cells, so ``PIPES`` stays 2.
 
-Every SRAM sits behind a wrapper (``fle_sram_256x128``, ``fle_sram_2048x39``)
-that selects between functional and test access and holds the macro's chip
-enable low while ``scan_en`` is 1. Clock gates sit behind ``fle_clock_gate``
-and synchronizers behind ``fle_sync``.
+Every SRAM is instantiated through a wrapper (``fle_sram_256x128`` or
+``fle_sram_2048x39``), which selects between functional and test access and
+holds the macro's chip enable low while ``scan_en`` is 1. Clock gates are
+instantiated through ``fle_clock_gate`` and synchronizers through
+``fle_sync``.
 
 Clocks and modes
 ----------------
@@ -87,9 +87,10 @@ Data crosses between the two clocks only through the command and response
 FIFOs. Their Gray pointers and the request and acknowledge bits of their
 reset handshake pass through two-flop synchronizers (``fle_sync``), and a
 FIFO entry is read in the other clock only after its write pointer has
-crossed. Every crossing path keeps a ``set_max_delay`` bound of one
-``core_clk`` period (740.7 ps) with its hold check dropped, and so does each
-reset port into its synchronizer (one period of its own clock).
+crossed. Every crossing path is constrained by ``set_max_delay`` to one
+``core_clk`` period (740.7 ps), and its hold check is removed. Each reset
+port is constrained the same way into its synchronizer, to one period of its
+own clock.
 
 Resets
 ------
@@ -103,8 +104,8 @@ are five copies, one for the top's own logic and one for each slice's
 the free-running clock (``reset_early``) and once more on the slice's gated
 clock (``reset``).
 
-The table counts edges of each clock after the port falls, with the fall
-arriving just after an edge.
+The table counts the edges of each clock after the reset port falls, for a
+fall that arrives just after an edge.
 
 .. list-table::
    :header-rows: 1
@@ -139,30 +140,41 @@ FIFO together, so that neither half restarts with the other's stale pointer.
 side raises its request and holds. The far side sees the request
 through a synchronizer, flushes its halves and holds. The acknowledge returns
 through a second synchronizer, and only then does the resetting side flush
-its own halves. The request register keeps itself set until that flush is
+its own halves. The request register holds itself set until that flush is
 done, so the handshake finishes even after a short port reset. Each side
 keeps ``hold`` asserted while its own synchronized reset is low and while it
-sees its own request, the far side's request or the acknowledge. While ``hold`` is asserted the decoder takes no beat,
-``cfg_out`` takes no new response from its FIFO and the engine starts no
-command.
+sees its own request, the far side's request or the acknowledge. While
+``hold`` is asserted, the decoder takes no beat, ``cfg_out`` takes no new
+response from its FIFO and the engine starts no command.
 
-The minimum length of each reset is set so that, before the port is
-released, every register of its own domain has taken its reset value and the
-far halves of both FIFOs have been flushed.
+You must hold each reset low for at least the length below. Before the port
+is released, every register of its own domain has then taken its reset value
+and the far halves of both FIFOs have been flushed.
 
-* ``core_rst_n``: the request rises at core edge 5 (3.70 ns). The
-  configuration side sees it after at most two full ``cfg_clk`` periods
-  (7.70 ns) and flushes at its next edge (9.70 ns), before core edge 14. The
-  minimum is therefore **16 core_clk cycles** (11.85 ns), which leaves two
-  cycles of margin.
-* ``cfg_rst_n``: the request rises at cfg edge 5 (10.0 ns). The core side sees
-  it after at most two ``core_clk`` periods (11.48 ns) and flushes at its next
-  edge (12.22 ns), before cfg edge 7. The minimum is therefore
-  **8 cfg_clk cycles** (16 ns), which leaves one cycle of margin.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
 
-The reset runs of the testbench (``+test=reset_core``, ``reset_cfg`` and
-``reset_both``) apply each reset at exactly these lengths, alone and
-together, from a random start and with the reset start swept over a command
+   * - reset
+     - minimum length
+     - margin
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles (11.85 ns)
+     - two cycles
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk`` cycles (16 ns)
+     - one cycle
+
+A core reset raises its request at core edge 5 (3.70 ns). The configuration
+side sees it after at most two full ``cfg_clk`` periods (7.70 ns) and
+flushes at its next edge (9.70 ns), which comes before core edge 14. A
+configuration reset raises its request at cfg edge 5 (10.0 ns). The core
+side sees it after at most two ``core_clk`` periods (11.48 ns) and flushes
+at its next edge (12.22 ns), before cfg edge 7.
+
+The testbench runs ``+test=reset_core``, ``reset_cfg`` and ``reset_both``
+apply each reset alone, and both together, at exactly these lengths. Each
+reset starts at a random time, and its start is also swept over a command
 crossing.
 
 What each reset does:
@@ -178,41 +190,41 @@ What each reset does:
        engine abandons its command. Commands in the command FIFO and
        responses in the response FIFO are lost, and a packet whose beats are
        arriving is dropped through its ``tlast`` without a response. Every
-       slice's seeds return to
-       0, and every slice clears its tables and the top clears the locators
-       once the reset is released. A response beat already on ``cfg_out``
-       stays there until the host takes it, because the output register is
-       reset by ``cfg_rst_n`` only.
+       slice's seeds return to 0, and once the reset is released every slice
+       clears its tables and the top clears the locators. A response beat
+       already on ``cfg_out`` stays there until the host takes it, because
+       the output register is reset by ``cfg_rst_n`` only.
    * - ``cfg_rst_n`` alone
      - The decoder drops any partly received packet and ``cfg_out`` drops its
        beat. Both FIFOs are emptied. The RTL's engine holds at most one
        command. If it has already taken one, that command runs to its end,
        because it may be part way through a commit, and its response is
        dropped. Tables, locators and seeds keep their contents and the lanes
-       keep running. The pipelined engine of Update engine holds up to three
-       commands and gives each its own discard mark.
+       keep running. The pipelined engine (see Update engine) holds up to
+       three commands and gives each its own discard mark.
    * - both
      - as a core reset, with the ``cfg_out`` beat dropped as well
 
 No port accepts a transfer while the logic behind it is in reset or
-initializing. ``key_ready`` is low from core edge 6 of a core reset until the
-slice's table clear is done, ``cfg_in_tready`` is low while the configuration
-side holds, and ``upd_ready`` is low during the slice's reset and clear.
-Until the reset reaches a port (four ``cfg_clk`` edges for ``cfg_in``, six
-``core_clk`` edges for the key lanes), that port can still take a transfer,
-and its result or response may be lost.
+initializing. ``key_ready`` stays low until the slice's table clear is done,
+``cfg_in_tready`` is low while the configuration side holds, and
+``upd_ready`` is low during the slice's reset and clear. Note that a port can
+still take a transfer until the reset reaches it, at the edge given in the
+table above, and the result or response of that transfer may be lost.
 
 Initialization
 ~~~~~~~~~~~~~~
 
 After a core reset, each slice writes zero to all sixteen of its SRAMs at
 once, one address per cycle, which takes 256 cycles. ``key_ready`` rises when
-it is done, 259 cycles after the slice's ``core_srst_n`` rises, which is
-edge 263 after ``core_rst_n`` is released (``doc/interface.rst``, Resets).
+the clear is done. That is 259 cycles after the slice's ``core_srst_n``
+rises, or edge 263 after ``core_rst_n`` is released (Irenal-FLE interface,
+Resets).
+
 At the same time the top clears all eight locators in parallel, which takes
 2,048 cycles plus a drain of six. The engine takes no command until the
-locator clear is done, and starts the first one at edge 2,062 of the
-release. Commands that arrive meanwhile wait in the command FIFO.
+locator clear is done and starts the first one at edge 2,062 after the
+release. Commands that you send meanwhile wait in the command FIFO.
 
 Power-up contents of every SRAM and register are random, and nothing depends
 on them. Registers without a reset are either loaded before they are read
@@ -226,7 +238,7 @@ key with its own generator polynomial, XORed with the slice's 32-bit seed
 ``seed[h]`` and then passed through two rounds of a 4-bit S-box layer and a
 bit permutation. Hashes 0 to 3 give the 13-bit bucket index of banks 0 to 3,
 and hash 4 gives the 12-bit fingerprint. The polynomials, the S-box and the
-permutation are given in ``doc/interface.rst`` (Lookup function).
+permutation are given in the Irenal-FLE interface (Lookup function).
 
 Five different polynomials keep the four bank indices of a key unrelated to
 each other. With one polynomial the indices would differ only by a constant,
@@ -235,7 +247,7 @@ mixing stage is needed because a CRC is linear, so without it a new seed
 would shift every bucket by the same constant and the same keys would keep
 sharing buckets after a rebuild.
 
-Bucket ``idx[b]`` of bank ``b`` has a 4-bit counter and lives in word
+Bucket ``idx[b]`` of bank ``b`` has a 4-bit counter and is held in word
 ``idx[b][12:5]`` of the bank's counter and pointer SRAMs. A lookup reads the
 four counter words and four pointer words of its key in one cycle, picks the
 bank with the lowest counter (the lower bank on a tie) and hits when a valid
@@ -277,15 +289,15 @@ table SRAMs. Edge ``eN`` is the ``N``-th rising edge after the accepting edge
    * - e9
      - result sampled by the record-fetch stage
 
-The latency is 9 cycles from idle and under load alike, which is the
+The latency is 9 cycles both from idle and under load, which is the
 specification's limit. The e8 register takes the cycle that the first plan
-kept spare. The results cross about 200 um of north strip from the slice to
-the north edge, and on the first top clock tree 176 result ports missed
-their budget by up to 85 ps without it (run top-10).
+kept spare, because the results cross about 200 um of north strip from the
+slice to the north edge (see Slice ports).
 
-The SRAM outputs are registered at e4 rather than used in the same cycle.
-The macro views are typical only, so their access time carries a 10% derate,
-and the slot match and min-select then have a full cycle each.
+The SRAM outputs are registered at e4 rather than used in the same cycle,
+because the macro's access time carries the larger derate of a typical-only
+view (see Timing budgets). The slot match and the min-select then have a
+full cycle each.
 
 Slot matching is done in all four banks before the lowest counter is known.
 Only 16 bits per bank (counter, hit and index) then travel to the
@@ -296,12 +308,12 @@ Table writes
 
 .. note::
 
-   This section and Update engine give the pipelined engine, which has been
+   This section and Update engine describe the pipelined engine, which is
    planned and reviewed (Irenal-FLE design review, Review of the pipelined
-   update engine plan) but is not built yet. The RTL of this release runs one
+   update engine plan) but not built yet. The RTL of this release runs one
    command at a time and writes counter and pointer words in separate cycles,
-   as the interface document (Irenal-FLE interface) describes, and its
-   figures are those of Measured figures.
+   as described in the Irenal-FLE interface. Its figures are given in
+   Measured figures.
 
 Only the table agent writes the slice's SRAMs, on requests from the update
 engine. A *table write cycle* is one SRAM cycle in which the agent writes one
@@ -332,11 +344,11 @@ the three slots that do not change written with the value they hold. The
 engine builds each word of an insert from a copy it has read, and the agent
 builds the word of a delete from its own read (see Update engine, Delete).
 
-Each command costs this many table write cycles in its slice as the model
-counts them. These counts are the model's and do not change with the engine.
-The engine uses one cycle fewer for every stored insert, because RAISE
-shares its cycle with the first pointer words and a stored insert always
-changes at least the new flow's word.
+The table below gives the table write cycles that each command costs in its
+slice, as the reference model counts them. These counts do not change with
+the engine. The pipelined engine uses one cycle fewer for every stored
+insert, because RAISE shares its cycle with the first pointer words and a
+stored insert always changes at least the new flow's word.
 
 .. list-table::
    :header-rows: 1
@@ -431,13 +443,12 @@ Each slice's table agent scans the residents of an insert itself and reads
 their locator entries from its own locator pair, because a resident costs a
 locator read and a table read, and two bus round trips through the engine
 for each resident would take the worst insert past its budget (see Insert
-timing). The RTL at freeze still runs one command at a
-time, and the figures measured on it are in Measured figures.
+timing).
 
-The interface document (Irenal-FLE interface) describes the RTL at freeze,
-and the testbench and the model are written from it. Its slice port tables,
-its ``key_ready`` rules (Lookup lanes) and its rows in Where requests meet
-change to the behaviour given here together with the engine's RTL.
+The testbench and the model are written from the Irenal-FLE interface,
+which describes the RTL at freeze. Its slice port tables, its ``key_ready``
+rules (Lookup lanes) and its rows in Where requests meet will change to the
+behaviour given here together with the engine's RTL.
 
 Insert
 ~~~~~~
@@ -448,10 +459,10 @@ An INSERT of flow index ``f`` runs in four steps.
    locator entry of ``f`` for INDEX_IN_USE. It sends READ_NEW to the slice
    as soon as the bank indices are ready, without waiting for the locator.
    If ``f`` turns out to be in use, it sends ABORT and answers
-   INDEX_IN_USE. On the timing of Insert timing, ABORT reaches the agent two
-   cycles before the first resident's locator request. Should the scan have
-   started, the engine drops every response up to END, and the reads have
-   changed nothing.
+   INDEX_IN_USE. With the timing of Insert timing, ABORT reaches the agent
+   two cycles before the first resident's locator request. If the scan has
+   already started, the engine drops every response up to END, and the reads
+   have changed nothing.
 #. Scan. The agent reads the four counter words and four pointer words of
    the new flow, keeps the counter words for RAISE and returns the four
    counters and pointer words to the engine (response NEW). If no counter is
@@ -937,8 +948,8 @@ A lookup sees a whole insert or none of it, because all of its table write
 cycles are consecutive, the first of them writes the raised counters and
 the first pointer words together, and no key is accepted whose read falls
 in them. Reads never change the tables, and a refused insert sends no
-write. None of this touches the lookup pipeline, so the latency stays 9
-cycles from idle and under load.
+write. None of this touches the lookup pipeline, so the latency does not
+change.
 
 Write stalls under sustained load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -950,7 +961,7 @@ INSERT and DELETE pairs go to the slices in turn.
 ``write_stall_excess`` is counted for each lane and taken as 0 for a lane
 that lost fewer slots than the model allows (Measured figures). A stored
 insert uses one write cycle fewer than the model counts, so it leaves each
-lane of its slice one slot in hand for that slice's reads.
+lane of its slice one spare slot for that slice's reads.
 
 .. list-table::
    :header-rows: 1
@@ -961,7 +972,7 @@ lane of its slice one slot in hand for that slice's reads.
      - reason
    * - prefill, 96 inserts on idle lanes
      - 0
-     - lane ``2s`` spends its slot in hand on the stolen READ_NEW, and lane
+     - lane ``2s`` spends its spare slot on the stolen READ_NEW, and lane
        ``2s+1`` keeps its own
    * - busy window, 64 INSERT and DELETE pairs
      - 0
@@ -972,7 +983,7 @@ lane of its slice one slot in hand for that slice's reads.
    * - residents
      - about 0
      - one stolen read per resident on the lanes in turn. Lane ``2s+1`` has
-       a slot in hand from each prefill insert and each delete whose read
+       a spare slot from each prefill insert and each delete whose read
        rode, and the run at freeze had no resident in the busy window
 
 A DELETE reaches the engine about three cycles after the INSERT before it
@@ -1001,8 +1012,8 @@ tables before the test starts and finish as usual. The top runs the same
 test over the slice's two locators. The slice then clears its SRAMs as after
 reset, and the locators' test ends with a pass that writes 0 and a pass that
 reads 0, so a BIST erases every flow of the slice, whether it passes or
-fails. The response gives one fail bit per SRAM, in the layout of
-``doc/interface.rst``.
+fails. The response gives one fail bit per SRAM, in the layout given in the
+Irenal-FLE interface (Responses).
 
 Capacity
 --------
@@ -1107,8 +1118,9 @@ table write cycles in the model (test ``worst``). That engine places one flow
 in three cycles, so the 17 placements alone take 51 cycles, and the directed
 run ``+test=worst_insert`` measures 133.
 
-The engine of Update engine is not built yet. The last column gives the
-figures derived for it there, which no run has measured.
+The last column gives the figures derived in Update engine for the
+pipelined engine. That engine is not built yet, and no run has measured
+them.
 
 The testbench gave these figures on the RTL in the simulator (``make
 tb-run``). Sign-off's bench check runs the same tests again on the RTL and on
@@ -1175,7 +1187,7 @@ them, so a key's own e0 valid bit opens the root gate in time.
 Note that the registers that drive the root enable sit behind the root gate
 itself, so the enable path loses the clock tree latency below the gate. A
 trial clock tree on the placed slice left it 27.7 ps short
-(``runs/slice-04.rst``). This is open.
+(``runs/slice-04.rst``). This item is still open.
 
 The top gates its own registers in groups, each behind its own
 ``fle_clock_gate``. Every enable comes from registers: the engine's state
@@ -1237,12 +1249,12 @@ netlist.
 
 That is 25 gates in front of 13,480 of the top's 16,032 registers. The rest
 are 1,002 registers on the free-running ``core_clk`` and the 1,550 registers
-of ``cfg_clk``, which are not gated. The result registers (56 for each slice)
-stay on the free clock: a gate enabled by the slice's ``res_valid``, which
-leaves the slice late in the cycle, missed setup at its enable by 29.3 ps
-(run top-25). The command FIFO's entries are written from
-the ``cfg_in`` port in the cycle that a beat arrives, so no register knows of
-a write a cycle ahead.
+of ``cfg_clk``, which are not gated. The result registers (56 for each
+slice) stay on the free clock. A gate enabled by the slice's ``res_valid``,
+which leaves the slice late in the cycle, missed setup at its enable by
+29.3 ps (run top-25). The command FIFO's entries are not gated either,
+because they are written from the ``cfg_in`` port in the cycle that a beat
+arrives and no register knows of a write a cycle ahead.
 
 A gate beside a slice or locator pair cannot take its enable from the
 engine's state, which lies up to 400 um away. ``slice_open_q[s]`` and
@@ -1253,17 +1265,33 @@ it, so the copy, one edge old, opens the gate in time. The answer gates open
 for the slice's valid pulse and for the cycle after it, which brings back
 the zeros that the slice drives between pulses. Their enable comes from the
 slice's output registers, which are clocked late on the slice's gated clock,
-about when the top's registers beside the slice are. The result registers
-have no gate, as above.
+about when the top's registers beside the slice are.
 
 The ratio is measured on the final netlist with the activity of the
 sustained run (``+test=workload``), which prints the idle window
-(``idle_start_ns``, ``idle_end_ns``) and the busy window. On the final
-netlists of top-20, before the top had any gate, it was 16.76%. On the
-synthesized top with the slice's final netlist, which leaves out parasitics
-and the clock trees, it was 15.38% before the top's gates and 4.71% with them.
-On the final netlists of top-26, with the top's gates, extracted parasitics
-and both clock trees, it is 5.68% (11.93 of 210.06 mW at SS).
+(``idle_start_ns``, ``idle_end_ns``) and the busy window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - netlists
+     - top's gates
+     - idle to full load
+   * - final netlists of top-20
+     - none
+     - 16.76%
+   * - synthesized top with the slice's final netlist, without parasitics
+       and clock trees
+     - none
+     - 15.38%
+   * - the same
+     - all
+     - 4.71%
+   * - final netlists of top-26, with extracted parasitics and both clock
+       trees
+     - all
+     - 5.68% (11.93 of 210.06 mW at SS)
 
 Floorplan
 ---------
@@ -1279,9 +1307,10 @@ fan-out, counter select and slot match. The two macro rows stand directly on
 top of each other, separated only by their halos, and span the slice above a
 17 um south strip. The strip holds the key registers and the hash trees,
 whose wires need horizontal layers. The min-select, the result registers and
-the table agent lie in the columns between the bank pairs: a column between
-the two pairs of each half and one in the centre. The macros are placed on a
-0.432 um by 0.192 um grid so that their M4 pins sit on track.
+the table agent lie in the columns between the bank pairs, which are a
+column between the two pairs of each half and one in the centre. The
+macros are placed on a 0.432 um by 0.192 um grid so that their M4 pins sit
+on track.
 
 The outline is derived from a 62% standard-cell utilization, counted as the
 synthesized cell area over the slice core less the macros and their 1.08 um
@@ -1346,21 +1375,24 @@ a quarter and three quarters of its width with their pin edges facing each
 other. The pairs of slices 1 and 2 stand 57.5 um further out, so that the
 update engine has 200.6 um between the two middle locators. At the quarter
 points the middle locators stood 90 um apart, and the engine's logic, about
-190 um wide, lay across both columns (run top-16). The locators stand 24 um
-above the slices and 6.71 um below the north edge (4.32 um on the frozen
-outline), and the north strip is
-195.2 um tall. The locators block M1 to M4 across their columns, so the
-channel under them carries the engine's buses along the strip on M2, M4 and
-M6. With 4.32 um there, 5,251 nets had to cross the two locator columns
-beside the engine on 4,390 tracks (run top-11). The placer chooses where the
-top's registers lie. Regions 24 um tall above each slice for that slice's
-1,288 request, response, seed and result registers raised the global route's
-demand to 326% of the tracks at the slices' north edges, and the global
-route failed (run top-14). Instead, every signal net of up to 16 pins on a
-slice's or a locator's pins is weighted 8 in placement, which keeps the
-registers at those pins beside them (runs top-16 and top-17). The top is
-placed at a density of 0.50, since at 0.60 the engine packed itself against
-the channel under the locators (run top-17).
+190 um wide, lay across both columns (run top-16).
+
+The locators stand 24 um above the slices and 6.71 um below the north edge
+(4.32 um on the frozen outline), and the north strip is 195.2 um tall. The
+locators block M1 to M4 across their columns, so the channel under them
+carries the engine's buses along the strip on M2, M4 and M6. With 4.32 um
+there, 5,251 nets had to cross the two locator columns beside the engine on
+4,390 tracks (run top-11).
+
+The placer chooses where the top's registers are placed. Regions 24 um tall
+above each slice for that slice's 1,288 request, response, seed and result
+registers raised the global route's demand to 326% of the tracks at the
+slices' north edges, and the global route failed (run top-14). Instead,
+every signal net of up to 16 pins on a slice's or a locator's pins is
+weighted 8 in placement, which keeps the registers at those pins beside them
+(runs top-16 and top-17). The top is placed at a density of 0.50, because at
+0.60 the engine packed itself against the channel under the locators (run
+top-17).
 
 .. list-table::
    :header-rows: 1
@@ -1445,9 +1477,9 @@ The slice has rails on M1 and M2, straps on M5 and M6, and its supply pins on
 M6. Its worst drop lay in the bank-pair channels, whose rows reached one M5
 strap per net 3 to 4 um away (run slice-12), and a fixed M5 pattern at 2.7 um
 took so many tracks that the slice no longer routed (run slice-09). The M5
-straps are therefore placed by the logic: a VDD and VSS pair at both row ends
-of every column and channel, and more pairs between them at most 5.4 um
-apart. Over each macro's width the same pairs feed the rows of the south
+straps therefore follow the logic. A VDD and VSS pair is placed at both row
+ends of every column and channel, with more pairs between them at most
+5.4 um apart. Over each macro's width the same pairs feed the rows of the south
 strip, and over the macro itself its own grid of M5 straps at 5.4 um joins the
 SRAM's M4 supply pins. The M6 straps run at 5.4 um over the whole slice.
 
@@ -1477,28 +1509,45 @@ drops of the two levels add, and the budget is shared as follows.
      - every top node, the slices' supply pins included, fed at the bumps,
        each as the strap points under its pad
 
-The first split gave the slice 0.3% and the top 2.1%. The first full pass
-measured 1.23% (VDD) and 1.52% (VSS) in the slice and 2.55% and 2.88% at the
-top's own cells, so the split was moved toward the slice, whose straps cost
-signal tracks in a congested block, while the top's M8 and M9 carry power
-only and can be made denser at no cost. With the column strap pairs the
-slice drops 0.52% on either rail (sign-off's ir check on slice-14).
+The first split and the first full pass gave these drops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - first share at peak
+     - first full pass, VDD
+     - first full pass, VSS
+   * - slice
+     - 0.3%
+     - 1.23%
+     - 1.52%
+   * - top, at its own cells
+     - 2.1%
+     - 2.55%
+     - 2.88%
+
+The split was then moved toward the slice, whose straps cost signal tracks
+in a congested block, while the top's M8 and M9 carry power only and can be
+made denser at no cost. With the column strap pairs the slice drops 0.52% on
+either rail (sign-off's ir check on slice-14).
 
 The sign-off command draws each slice's current at one node of the top's
-grid, as one instance power (``psm::set_inst_power`` with 0.181 W for each
-of ``u_slice0`` to ``u_slice3`` in run top-21, and 0.1787 W in run top-27), so its top figure at a slice
-is the drop of a whole slice's current through the grid around one point.
-That figure is listed with a reason starting 'tool:'. The top's share at
+grid, as one instance power set with ``psm::set_inst_power``. That power was
+0.181 W for each of ``u_slice0`` to ``u_slice3`` in run top-21 and 0.1787 W
+in run top-27. The command's top figure at a slice is therefore the drop of
+a whole slice's current through the grid around one point, and it is listed
+with a reason starting 'tool:'. The top's share at
 the slices' pins is judged by the project's own check, ``make ir-top``, which
 spreads each slice's current over its supply pins as the slice's own run
 draws it (``scripts/ir_top/README.rst``).
 
 Peak power comes from the sustained run (``+test=workload``), in which all
 eight lanes take random keys every cycle while the engine inserts and deletes
-back to back. Each table SRAM counts at no less than 4 mW and each locator at
-no less than 2 mW at peak. The SRAM views are typical only, so every figure
-that rests on them (macro power, IR drop and the SRAM timing margin) is an
-estimate.
+back to back. Each table SRAM is counted at no less than 4 mW and each
+locator at no less than 2 mW at peak. The SRAM views are typical only, so
+every figure that rests on them (macro power, IR drop and the SRAM timing
+margin) is an estimate.
 
 Timing budgets
 --------------
@@ -1637,7 +1686,7 @@ are clocked at the top's mean. The plan is:
        each slice sit behind gates (see Idle power) or on the free clock.
 
 With both levels at one mean, the budgets of Slice ports hold as derived
-there: a key has 300 ps outside the block and 30 ps in the top's port buffer
+there. A key has 300 ps outside the block and 30 ps in the top's port buffer
 and wire, and the slice's e0 gates and registers see the clock near the mean.
 Before the alignment, the tree builder balanced the slice's pin against its
 longest insertion, and the slices' registers came about 90 ps before the
@@ -1648,11 +1697,11 @@ from the mean, so an input whose register hangs on a gated branch later
 than the mean needs hold buffers, as does every path from an early branch to
 a late one. The slice carries 4,962 hold buffers after its clock tree, 1,001
 after its global route and 1,050 after its routed repair (slice-16). The
-worst hold end before repair was a table agent request input
-(``u_agent.offset_a[10]``, -41.5 ps in slice-14); where the buffers stand
-was not counted. The top
-carries 5,690 after its clock tree and 15,066 after its global route
-(top-25). These figures are recorded in each run.
+worst hold endpoint before repair was a table agent request input
+(``u_agent.offset_a[10]``, -41.5 ps in slice-14). Where the buffers are
+placed was not counted. The top carries 5,690 after its clock tree and
+15,066 after its global route (top-25). These figures are recorded in each
+run.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -1690,14 +1739,13 @@ the placed slice (``flow/README.rst``) and the placed top
      - 1,550
 
 Every clock gate has its test enable tied to ``scan_en``, so the registers
-behind it shift, and the root gate's enable also includes ``test_mode``. The
-SRAM wrappers hold the chip enable low while ``scan_en`` is 1.
+behind it shift, and the root gate's enable also includes ``test_mode``.
 
-Memory BIST is the BIST command above. The testbench run ``+test=bist``
-plants faults (``tb/bench.mk``) in counter banks 0 and 1 of both copies of
-slices 1 and 2 and in one locator of slice 2, and expects BIST_FAIL with
-exactly those fail bits. It passes on the RTL, and the README's table names
-the sign-off runs that ran it on the netlists.
+Memory BIST is run by the BIST command (see Memory BIST). The testbench run
+``+test=bist`` plants faults (``tb/bench.mk``) in counter banks 0 and 1 of
+both copies of slices 1 and 2 and in one locator of slice 2, and expects
+BIST_FAIL with exactly those fail bits. It passes on the RTL, and the
+README's table names the sign-off runs that ran it on the netlists.
 
 Sizes
 -----
@@ -1720,17 +1768,15 @@ Sizes
 
 Sign-off allows a synthesized level up to 1.5 times its planned size. The
 top's planned size is twice the 64,000 cells that it synthesized to at RTL
-freeze, so its 63,257 cells stay well within it. The top came out well above its
-estimate, mostly in registers: the engine's twenty working pointer words and
-resident records, the four-entry command FIFO with its 320-bit key, and the
-request and response registers on both sides of each slice's ``upd_``
-ports.
+freeze, so its 63,257 cells stay well within it. The top came out well
+above its estimate, mostly in registers. These are the engine's twenty
+working pointer words and resident records, the four-entry command FIFO with
+its 320-bit key, and the request and response registers on both sides of
+each slice's ``upd_`` ports.
 
-The engine of Update engine has not been synthesized. The estimate is about
+The pipelined engine has not been synthesized. The estimate is about
 12,000 more cells at the top, which would bring it to about 77,000. Most of
 them are the resident records, the placement compares and the commit
 stage's own copy of up to 20 changed words and 17 locator writes (about
 2,700 registers). Each slice gains about 3,000 cells for the agent's scan,
 riders, CLEAR_SLOT and the 1,024-bit write data of the raise cycle.
-
-``PIPES`` stays 2 unless a slice synthesizes above 110,000 cells.
