@@ -133,8 +133,8 @@ These parts are closed:
 - the hand-off views of both levels (`make handoff`, described in
   `doc/integration.rst`)
 
-The slice is signed off. At the top, every timing, slew, port skew, LVS and
-power item of the sign-off passes, as do the idle power ratio, the SLVT
+The slice is signed off. At the top, every timing, slew, port skew, DRC, LVS
+and routing item of the sign-off passes, as do the idle power ratio, the SLVT
 share, equivalence, scan shift and the four-state reset run.
 
 These items are open, each with its figure and cause in `signoff/pending`:
