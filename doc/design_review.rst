@@ -238,7 +238,7 @@ were reviewed against the requirements, the plan and the measured figures.
      - M5 strap pairs at both row ends of every channel and column, with
        more between them at most 5.4 um apart. The slice drops 0.52% on
        either rail.
-     - the sign-off's ir check of slice-14, and run slice-17
+     - the sign-off's ir check of slice-14, and runs slice-18 and slice-19
    * - 3
      - An area goal holds no shape: the frozen 1.91 to 1 die and a square
        both pass it.

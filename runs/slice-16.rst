@@ -63,4 +63,4 @@ the command and one for each bank's 128 bits of write data. It closes.
 The slice's mean register arrival at SS is 322.1 ps from its clock pin
 (written with its views), and its timing view gives a clock tree path of
 277 to 354 ps. The bench passes all twelve runs with the new RTL. The slice
-is signed off in run slice-17.
+is signed off in run slice-18, and again in slice-19.
