@@ -11,9 +11,10 @@ Irenal-FLE interface (``doc/interface.rst``), and the design, its floorplan
 and its budgets in the Irenal-FLE specification (``doc/specification.rst``).
 
 Unless a figure names another run, the figures on this page are read from
-the layout of run top-26 for the top and slice-16 for the slice. Pins,
-macros and the die are fixed at the floorplan, so they do not change with
-the later stages of either run.
+the release layout, which is the top of run top-31 with the engineering
+change of run top-38 and the slice of run slice-16. Pins, macros and the die
+are fixed at the floorplan, so the later stages and the engineering change
+leave them as they are.
 
 Outline
 -------
@@ -48,10 +49,11 @@ so lane ``n`` holds ``key_flow[320n+319:320n]``, ``key_tag[16n+15:16n]``,
 ``res_flow_id[13n+12:13n]`` and ``res_tag[16n+15:16n]``.
 
 The tables give the centre of the first and last pin of each group. They
-were written by ``scripts/pin_map.py`` from the final DEF of the layout of
-run top-26 (``python3 scripts/pin_map.py build/fle_top/final.def``), and its
-floorplan and global route DEFs give the same tables. The top has no supply
-pins on its edges, so the script lists none.
+were written by ``scripts/pin_map.py`` from the final DEF of the release
+layout (``python3 scripts/pin_map.py build/fle_top/final.def``), and its
+floorplan and global route DEFs give the same tables. The release layout
+has the same pins as the layout of run top-26. The top has no supply pins on
+its edges, so the script lists none.
 
 .. list-table:: Lanes on the south edge, M5, x in um
    :header-rows: 1
@@ -485,22 +487,22 @@ delay. The top does the same for each slice, whose clock pin gets its edge
 322.1 ps (the slice's own mean, slice-16) before the top's mean.
 
 The table gives the mean arrival at the top's own registers after the pin,
-measured by ``make flat-timing`` on the final layout of run top-26 with the
-sign-off's extraction. The global route's own estimate had put the
-``core_clk`` mean at 648.3 ps.
+measured by ``make flat-timing`` on the release build (top-38's layout, run
+top-39) with the sign-off's extraction. The global route's own estimate had
+put the ``core_clk`` mean at 647.3 ps (top-31's global route stage).
 
-.. list-table:: Mean clock arrival at the top's registers, top-26, in ps
+.. list-table:: Mean clock arrival at the top's registers, top-38, in ps
    :header-rows: 1
 
    * - clock
      - slow corner
      - fast corner
    * - ``core_clk``
-     - 613.4
-     - 364.9
+     - 588.9
+     - 364.7
    * - ``cfg_clk``
-     - 385.9
-     - 241.3
+     - 324.3
+     - 207.7
 
 Port budgets
 ------------
@@ -836,10 +838,12 @@ resets) are listed as not checked.
 Figures
 ~~~~~~~
 
-The figures below come from run handoff-01 (``runs/handoff-01.rst``). Each
-row gives the worst pin of a group of ports, and ``checks/budgets.tsv`` has
-every pin. Setup and clock-to-output are read from the SS view, hold from
-the SS and FF views. Every figure is in ps.
+The figures below come from run handoff-03 (``runs/handoff-03.rst``) on the
+release build. The slice's layout is that of slice-16 in this run as in run
+handoff-01, and both runs give it the same figures. Each row gives the worst
+pin of a group of ports, and ``checks/budgets.tsv`` has every pin. Setup and
+clock-to-output are read from the SS view, hold from the SS and FF views.
+Every figure is in ps.
 
 .. list-table:: ``fle_slice``, mean register arrival 322.1 ps (SS) and 195.6 ps (FF)
    :header-rows: 1
@@ -946,12 +950,11 @@ the SS and FF views. Every figure is in ps.
 not checked. The slice's views were written with its test ports free, as
 layout leaves them, so they hold the scan arcs above.
 
-The top's figures of handoff-01 come from its routed database before the
-routed repair, extracted for timing, because the top's final stage had not
-finished when the run was made. Take them as the shape of the top's views,
-not as its final margins.
+The top's figures come from its last stage, ``9_eco``, which is the routed
+layout of top-31 with the engineering change of top-38. Where two pins tie
+to 0.1 ps, the row names the one in the run's record.
 
-.. list-table:: ``fle_top``, mean register arrival of ``core_clk`` 594.2 ps (SS) and 354.8 ps (FF), of ``cfg_clk`` 379.6 ps and 235.3 ps
+.. list-table:: ``fle_top``, mean register arrival of ``core_clk`` 580.7 ps (SS) and 358.2 ps (FF), of ``cfg_clk`` 320.8 ps and 204.5 ps
    :header-rows: 1
    :widths: 22 20 20 10 10 10
 
@@ -963,76 +966,76 @@ not as its final margins.
      - slack
    * - ``key_*`` in (300)
      - setup, SS
-     - ``key_valid[0]``
-     - -250.9
-     - -163.6
-     - 87.3
+     - ``key_valid[6]``
+     - -243.2
+     - -158.9
+     - 84.3
    * - same
      - hold, SS
-     - ``key_valid[4]``
-     - 513.4
-     - 574.4
-     - 61.0
+     - ``key_flow[761]``
+     - 506.7
+     - 569.1
+     - 62.3
    * - same
      - hold, FF
-     - ``key_valid[4]``
-     - 311.6
-     - 341.0
-     - 29.4
+     - ``key_flow[1116]``
+     - 312.9
+     - 348.0
+     - 35.1
    * - ``key_ready`` (300)
      - late clock-to-output
-     - ``key_ready[7]``
-     - 945.4
-     - 997.2
-     - 51.8
+     - ``key_ready[1]``
+     - 926.3
+     - 992.9
+     - 66.6
    * - same
      - early clock-to-output
-     - ``key_ready[1]``
-     - 896.7
-     - 586.5
-     - 310.2
+     - ``key_ready[7]``
+     - 891.2
+     - 582.2
+     - 309.0
    * - ``res_*`` (330)
      - late clock-to-output
-     - ``res_flow_id[48]``
-     - 905.8
-     - 967.2
-     - 61.4
+     - ``res_tag[114]``
+     - 879.7
+     - 962.9
+     - 83.2
    * - same
      - early clock-to-output
-     - ``res_tag[127]``
-     - 731.9
-     - 586.5
-     - 145.4
+     - ``res_flow_id[13]``
+     - 745.5
+     - 582.2
+     - 163.3
    * - ``cfg_in_*`` and ``cfg_out_tready`` in (800)
      - setup, SS
-     - ``cfg_in_tdata[54]``
-     - 572.3
-     - 738.5
-     - 166.2
+     - ``cfg_in_tdata[3]``
+     - 595.4
+     - 814.7
+     - 219.3
    * - same
      - hold, SS
      - ``cfg_out_tready``
-     - 272.7
-     - 408.1
-     - 135.4
+     - 201.3
+     - 336.5
+     - 135.1
    * - same
      - hold, FF
      - ``cfg_out_tready``
-     - 171.3
-     - 244.1
-     - 72.9
+     - 127.3
+     - 207.5
+     - 80.2
    * - ``cfg_out_*`` and ``cfg_in_tready`` out (800)
      - late clock-to-output
-     - ``cfg_out_tdata[58]``
-     - 1228.3
-     - 1515.6
-     - 287.4
+     - ``cfg_out_tdata[47]``
+     - 1168.0
+     - 1456.8
+     - 288.8
    * - same
      - early clock-to-output
-     - ``cfg_out_tdata[19]``
-     - 743.4
-     - 383.6
-     - 359.8
+     - ``cfg_out_tdata[31]``
+     - 633.8
+     - 324.8
+     - 308.9
 
 
 At the top, the key inputs run straight to the slices' registers, so their
@@ -1060,7 +1063,7 @@ What is not checked
 - The SPEF is one extraction for every corner, as the kit allows.
 - The read-back prints what the timer's ``check_setup`` finds but does not
   fail on it. In shift mode it finds 18,458 unconstrained endpoints in the
-  slice and 23,019 at the top (run handoff-01), among them the top's
+  slice and 23,019 at the top (run handoff-03), among them the top's
   ``scan_out[32]`` to ``scan_out[34]``, which were not looked into.
 - The top's views were written by the router with a warning that path
   exceptions with ``-to`` or ``-through`` are left out, so the false path to
@@ -1205,19 +1208,24 @@ pad lands on straps of its own net.
      - horizontal
      - 1.8
      - 6.25
-     - VDD at y = 5.160 + 6.25 ``k`` um, VSS 3.125 um above each,
-       x = 3.888 to 847.919 um
+     - 63 straps of each net, VDD at y = 5.160 + 6.25 ``k`` um and VSS
+       3.125 um above each, x = 3.888 to 847.919 um (VDD) and 3.888 to
+       850.919 um (VSS)
    * - M9
      - vertical
      - 1.8
      - 6.0
-     - 141 straps of each net, VDD at x = 7.019 + 6 ``k`` um and VSS at
-       x = 10.019 + 6 ``k`` um, y = 4.26 to 393.56 um
+     - 141 straps of each net, VDD at x = 7.019 + 6 ``k`` um, y = 4.26 to
+       393.56 um, and VSS at x = 10.019 + 6 ``k`` um, y = 2.451 to
+       396.685 um
 
 The locators' M4 supply pins are reached from the M5 straps that cross them.
-The M8 and M9 positions were read from the power grid of run top-26. M9
-straps of 1.8 um keep below the kit's maximum M9 width of 2 um (rule
-M9.W.5).
+The M8 and M9 positions were read from the special nets of the release
+layout's ``final.def``, whose grid is that of top-31's power stage. Of the
+63 M8 straps of each net, 31 start further east, at x = 6.119 um (VDD) or
+9.119 um (VSS), and one more VSS strap, 0.45 um wide, runs on M8 at
+y = 2.676 um. M9 straps of 1.8 um keep below the kit's maximum M9 width of
+2 um (rule M9.W.5).
 
 The static drop is budgeted at 3% per rail at 1.25 times peak power, which
 is 2.4% at peak. The drops of the two levels add, and the budget is shared
@@ -1251,19 +1259,21 @@ RTL ties ``scan_out`` to 0.
    * - 32, 33, 34
      - ``core_clk``
      - the top's own registers
-     - 4,827, 4,827 and 4,828 (top-26)
+     - 4,827, 4,827 and 4,828 (top-31)
    * - 35
      - ``cfg_clk``
      - the top's configuration registers
-     - 1,550 (top-26)
+     - 1,550 (top-31)
 
 The longest chain, and so the shift length of a pattern, is chain 34 with
 4,828 flops. The chains hold 51,228 flops in all. The counts are those that
-the layout's scan check traced after placement in each run. Chains 0 to 31
-run from the top's ports straight through the slices' south-edge scan pins,
-and the top puts a buffer behind each of the scan inputs of chains 32 to 35.
-Shifting leaves every register at a random value, so apply both resets
-before you use the block again.
+the layout's scan check traced after placement in each run, and
+``make scan-shift`` traced the same on the release's final netlists (run
+top-39).
+Chains 0 to 31 run from the top's ports straight through the slices'
+south-edge scan pins, and the top puts a buffer behind each of the scan
+inputs of chains 32 to 35. Shifting leaves every register at a random value,
+so apply both resets before you use the block again.
 
 Memory BIST is the BIST command of the configuration stream, which tests a
 slice's sixteen table SRAMs and its two locators and reports a fail bit for
