@@ -49,3 +49,5 @@ top-34,2026-12-24,fle_top,routed,-1.4,-1.4,11.8,389,0,200307,16312
 top-35,2026-12-25,fle_top,routed,-6.9,-11.2,10.7,3644,0,200576,17544
 top-38,2026-12-25,fle_top,engineering change on top-31,-0.1,-0.1,11.9,,0,200582,19080
 top-37,2026-12-25,fle_top,routed repair (stopped after round 1),-83.0,-1232.6,13.7,4301,,,
+slice-21,2026-12-25,fle_slice,routed (key_ready budget 375 ps; 4 threads),-0.3,-0.3,10.5,2392,0,31917,6677
+top-42,2026-12-25,fle_top,engineering change (corner VSS straps c1; 4 threads),-10.2,-20.5,12.9,7161,13,201276,26044

@@ -109,6 +109,16 @@ thread count.
      - -0.1 ps, 0 router violations, 0 pins over limits
      - -10.2 ps, 13 router violations, 6 pins over limits
 
+The clock tree came out longer. The tree stage's mean arrival at the top's
+registers was 686.9 ps against the release's 577.0 ps (``cts: u_slice0
+clock pin at 373.9 ps for a target of 364.8 ps (top mean 686.9, ...)``), and
+the stages inserted 26,044 hold buffers against 19,080, most of the
+difference at the tree (8,465 against 4,723) and in the global route's last
+round (6,401 against 2,940). The trial of run top-37, at 8 threads with its
+denser M7, had a mean of 614.2 ps. The cause was not found: the thread count
+and the grid both differ from the release, and no run at 4 threads without
+the grid change was made to separate them.
+
 The worst setup path in both is the configuration response path
 (``u_rsp_fifo.mem`` to ``u_output.data_q``), whose registers stand at about
 (392, 272) um in the north strip, far from either corner, so the grid did
