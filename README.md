@@ -21,55 +21,50 @@ also holds the pictures of the slice (slice-16) and the drop maps.
 
 ## Release 1.0
 
-Version 1.0 is the commit that adds this section. Its RTL and layout scripts
-are those of commit 2ad87b6, and its figures come from one build of them
-made with `make flow TOOL_THREADS=8`. That build holds the slice of slice-16
-(`final.def` SHA-256 `120b07d8...`) and the top of top-31 with the
-engineering change of top-38 (`41ef5ba4...`). A CI run on a clean clone of
-commit cb663c2 rebuilt both layouts before the change byte for byte, and the
-change repeats exactly.
+Release 1.0 is the layout built by the RTL and layout scripts of commit
+2ad87b6, which are unchanged in commit d175fdd. Its figures come from one
+`make -j2 signoff` call on a clean clone of commit d175fdd, run here with
+`TOOL_THREADS=8 SIGNOFF_JOBS=10 SLICE_SIGNOFF_JOBS=6` (runs slice-20 and
+top-40, 3 h 54 min in all). The flow in that call rebuilt the slice of
+slice-16 (`final.def` SHA-256 `120b07d8...`) and the top of top-31 with the
+engineering change of top-38 (`41ef5ba4...`) byte for byte.
 
-One `make signoff` call takes over four hours on this machine, so its two
-commands and the project's own checks were run on that build one by one.
-They gave these results:
-
-- **`fle_slice` is signed off.** Run slice-19, the whole sign-off of the
-  same `final.def`, reports SIGNOFF PASS with 28 checks passed. It was not
-  run again for this release.
-- **`fle_top` is not signed off.** Run top-39, the whole sign-off with
-  `--record`, reports SIGNOFF FAIL on two stale pending rows alone. Every
-  check that judges the layout passes. This covers timing at every corner in
-  both modes (setup +10.5 ps at SS, hold +5.3 ps at FF), slew and
-  capacitance with no pin over, port skew (21.0 ps against 37.0 ps), DRC on
-  688 of the die's 3,440 windows, LVS, routing, the grid, and the testbench
-  and its planted fault on the netlists. The electrical and clocks checks
-  failed only because their pending rows for slew and port skew had nothing
-  left under them, and both rows are now removed. The IR drop stays open.
-  Its two items keep a reason starting 'tool:' because signoff 1.6d draws
-  each slice at one node. The update engine's two goals stay open as well.
-- The project's own checks on the same build pass, except flat timing
+- **`fle_slice` is signed off.** Run slice-20 reports SIGNOFF PASS with 27
+  checks passed, in 21 minutes beside the top's flow.
+- **`fle_top` is not signed off.** Run top-40 reports SIGNOFF OPEN with 28
+  checks passed and two open, `ir` and `goals`, each listed in
+  `signoff/pending`. Every check that judges the layout passes. This covers
+  timing at every corner in both modes (setup +10.5 ps at SS, hold +5.3 ps
+  at FF), slew and capacitance with no pin over, port skew (21.0 ps against
+  37.0 ps), DRC on 688 of the die's 3,440 windows, LVS, routing, the grid,
+  and the testbench and its planted fault on the netlists. The two IR items
+  keep a reason starting 'tool:', because signoff 1.6d draws each slice at
+  one node. The update engine's two goals are missed.
+- The project's own checks in the same call pass, except flat timing
   (-5.84 ps at `key_ready[2]`) and `make ir-top` (VSS 1.733% against 1.4%).
   The checks that pass are the flow gate, the floorplan check, equivalence
   of both final netlists, scan shift through all 44 chains, the four-state
-  reset run, the SLVT share (10.0%), the idle power ratio (5.67%) and the
-  hand-off views (`runs/handoff-03.rst`).
+  reset run, the SLVT share (10.0%) and the idle power ratio (5.67%). The
+  hand-off views are not part of the call, and were checked on the same
+  layout in run handoff-03.
 
 The open items are the misses in the table below and in `signoff/pending`,
 which gives each miss with its figure, its cause and the attempts made.
 
 ## Targets and results
 
-Each figure names the run that made it. Runs slice-18, slice-19 and top-39
-are runs of the sign-off command. The others are the project's own checks on
-the final layouts of slice-16 and top-38 (top-31 with the engineering
-change), which are the layouts that top-39 signs off.
+Each figure names the run that made it. Runs slice-20 and top-40 are the
+sign-off command's runs in the `make signoff` call of release 1.0. The
+other figures come from the project's own checks in the same call, on the
+final layouts of slice-16 and top-38 (top-31 with the engineering change),
+unless the row names another run.
 
 | target | limit | result | run | state |
 |---|---|---|---|---|
-| core clock at SS, slice (extracted, 5% OCV, uncertainty) | setup and hold slack at least 0 | setup +9.8 ps (`upd_wdata[390]` into the agent), hold +10.5 ps at FF, both modes | sign-off slice-18 | met |
-| core clock, top, sign-off | setup and hold slack at least 0 | setup +10.5 ps at SS (`u_locator.pair_rdata_q[309]` to `u_locator.rdata_q[75]`), hold +5.3 ps at FF, both modes | sign-off top-39 | met |
+| core clock at SS, slice (extracted, 5% OCV, uncertainty) | setup and hold slack at least 0 | setup +9.8 ps (`upd_wdata[390]` into the agent), hold +10.5 ps at FF, both modes | sign-off slice-20 | met |
+| core clock, top, sign-off | setup and hold slack at least 0 | setup +10.5 ps at SS (`u_locator.pair_rdata_q[309]` to `u_locator.rdata_q[75]`), hold +5.3 ps at FF, both modes | sign-off top-40 | met |
 | core clock at SS, top, flow | setup slack at least 0 | -0.1 ps (TNS -0.1 ps), hold +11.9 ps after the engineering change, measured with the flow's own extraction, which reads slightly worse than the sign-off's | top-38 | missed in the flow only |
-| flat timing across both levels (own check) | slack at least 0, both modes, SS and FF | func SS setup -5.84 ps (TNS -22.55 ps) from `u_slice1/u_agent.key_ready[0]` to `key_ready[2]`, FF hold +3.90 ps. The slice's views give its `key_ready` launch without derate and about 32 ps earlier, which is why the sign-off and the flow pass the same path | `make flat-timing` with the parasitics of top-39 | missed |
+| flat timing across both levels (own check) | slack at least 0, both modes, SS and FF | func SS setup -5.84 ps (TNS -22.55 ps) from `u_slice1/u_agent.key_ready[0]` to `key_ready[2]`, FF hold +3.90 ps. The slice's views give its `key_ready` launch without derate and about 32 ps earlier, which is why the sign-off and the flow pass the same path | `make flat-timing` with the parasitics of top-40 | missed |
 | latency, key accepted to result | at most 9 cycles | 9 in every bench run | testbench, sign-off bench | met |
 | lookups per cycle, less one per table write | write-stall excess 0 | 224 in the workload run, 2,072 in the rebuild of `+test=seed_clear` | testbench | missed |
 | sustained lookup rate | recorded | 7.850 keys per cycle | `+test=workload` | recorded |
@@ -77,27 +72,28 @@ change), which are the layouts that top-39 signs off.
 | flows per slice | 2,048 | 2,048 of 2,048 stored and found on both lanes after a PRESET rebuild. With cleared counters the median is 255 before the first refusal, which is documented behaviour | `+test=seed_clear`, model tests `fill` and `preset` | met through the rebuild rule |
 | SLVT share of cells | at most 35% | 10.0% of the design (slice 8.1%, top's own cells 14.5%) | `make vt-share` on top-38 | met |
 | idle standard-cell power | at most 15% of full load | 5.67% (11.84 of 208.65 mW at SS, busy window 3,714 to 6,263 ns, idle window 6,279 to 6,574 ns of `+test=workload`) | `make power-ratio` on top-38 | met |
-| static IR drop, slice share (estimate) | 1.0% at peak | VDD 0.512%, VSS 0.469% | sign-off slice-18 | met |
-| static IR drop, top share (estimate) | 1.4% at peak | 3.172% (VDD) and 4.785% (VSS) in the sign-off at the slices' single nodes, listed with a reason starting 'tool:'. The own check, with each slice's current spread over its pins, gives VDD 1.203% and VSS 1.733% in the die's south corners | sign-off top-39, `make ir-top` on top-38 | missed |
+| static IR drop, slice share (estimate) | 1.0% at peak | VDD 0.512%, VSS 0.469% | sign-off slice-20 | met |
+| static IR drop, top share (estimate) | 1.4% at peak | 3.172% (VDD) and 4.785% (VSS) in the sign-off at the slices' single nodes, listed with a reason starting 'tool:'. The own check, with each slice's current spread over its pins, gives VDD 1.203% and VSS 1.733% in the die's south corners | sign-off top-40, `make ir-top` on top-38 | missed |
 | outline | about 2.5 to 1 | 853.038 x 399.87 um, 2.13 to 1 | top-26, the outline of every run since | missed |
-| die area goals | slice 39,450 um2, top 358,000 um2 | slice 39,414 um2, top 341,104 um2 | sign-off slice-18, top-39 | met |
+| die area goals | slice 39,450 um2, top 358,000 um2 | slice 39,414 um2, top 341,104 um2 | sign-off slice-20, top-40 | met |
 | utilization, keep-outs | 62% at the start | slice 77.7% of the free area at the end, top 10.5%. No cell is placed in a macro halo | `make layout-figures` on top-38 | recorded |
 | clock insertion delay | recorded | slice 292 to 358 ps at its registers (mean 336 ps). Top `core_clk` 273 to 643 ps over its registers and the slices' clock pins (mean 599 ps), `cfg_clk` 325 to 343 ps | `make layout-figures` on top-38 | recorded |
-| port skew at the sign-off | at most 37.0 ps in func mode | slice 23.9 ps, top 21.0 ps | sign-off slice-18, top-39 | met |
-| slew and capacitance | Liberty's limits, 0.32 ns slew | none over at either level. The top's worst is 0.311 ns at SS, against 196 pins over on top-31 before the engineering change (run top-36) | sign-off slice-19, top-39 | met |
+| port skew at the sign-off | at most 37.0 ps in func mode | slice 23.9 ps, top 21.0 ps | sign-off slice-20, top-40 | met |
+| slew and capacitance | Liberty's limits, 0.32 ns slew | none over at either level. The top's worst is 0.311 ns at SS, against 196 pins over on top-31 before the engineering change (run top-36) | sign-off slice-20, top-40 | met |
 | equivalence of the final netlists with the RTL | proved | both levels proved | `make equivalence` on top-38, sign-off equiv | met |
-| coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.1% | sign-off slice-18, top-39 | met |
-| mutants | sign-off's bars | slice 28 of 30 and 17 of 20, top 100% in the first draw and 95% of the control draw. The survivors left change nothing at the top's ports (below) | sign-off slice-18, top-39 | met |
+| coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.1% | sign-off slice-20, top-40 | met |
+| mutants | sign-off's bars | slice 28 of 30 and 17 of 20, top 100% in the first draw and 95% of the control draw. The survivors left change nothing at the top's ports (below) | sign-off slice-20, top-40 | met |
 | scan shift through every chain | every chain passes | 36 chains at the top (51,228 flops) and 8 in the slice (8,799) | `make scan-shift` on top-38 | met |
 | no control output unknown after reset | none unknown | none in 2,300 cycles (top) and 400 (slice) | `make four-state` on top-38 | met |
-| memory BIST on the netlist, planted fault | BIST passes, the fault fails it | the bench and its BIST run pass on the synthesized and final netlists of both levels, and the planted fault makes the bench fail (faults check) | sign-off gatesim of slice-18 and top-39 | met |
-| DRC and LVS | no class beyond a stock block's | Both pass in the slice. At the top, LVS passes (7 of 7) with the metal traced to the cells' pins, because the kit has no LVS deck. DRC finds no judged marker in the 688 of 3,440 windows that its deck ran on, and the routing check passes (5 of 5) | sign-off slice-18, top-39 | met |
+| memory BIST on the netlist, planted fault | BIST passes, the fault fails it | the bench and its BIST run pass on the synthesized and final netlists of both levels, and the planted fault makes the bench fail (faults check) | sign-off gatesim of slice-20 and top-40 | met |
+| DRC and LVS | no class beyond a stock block's | Both pass in the slice. At the top, LVS passes (7 of 7) with the metal traced to the cells' pins, because the kit has no LVS deck. DRC finds no judged marker in the 688 of 3,440 windows that its deck ran on, and the routing check passes (5 of 5) | sign-off slice-20, top-40 | met |
 | hand-off views | views of both levels, each checked | abstract and budget checks pass on both levels, and every SDC, netlist and SPEF reads back | `make handoff` on top-38 (`runs/handoff-03.rst`) | met |
 
 `runs/` holds the table of layout runs and a record of each run that decided
 something. Among them are these records:
 
-- `runs/top-39.rst`, this release's top sign-off and own checks
+- `runs/top-40.rst`, this release's `make signoff` call
+- `runs/top-39.rst`, the first whole sign-off of the release layout
 - `runs/top-38.rst`, the engineering change
 - `runs/top-36.rst`, the sign-off of top-31 before the change
 - `runs/handoff-03.rst`, the hand-off views
