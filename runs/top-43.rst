@@ -62,7 +62,15 @@ identical), for which ``make ir-top`` gave VSS 1.388% and VDD 1.203% on
 top-38's routing. ``make ir-top`` cannot read this layout itself until the
 sign-off has written power tables for its instances.
 
-What was not run: the whole sign-off of either level, the slice's and top's
-equivalence, scan shift, four-state and power checks, and the hand-off
-views. Both levels ran at 4 threads, and ``make flow`` runs at 8, whose
-layouts differ. Run top-44 repeats this layout at 8 threads.
+The CI command (``.ci/run`` with an empty ``HOME``) was then run on a
+clean clone of these scripts merged with the main line. Its flow, at 8
+threads, rebuilt both final layouts byte for byte (``final.def`` SHA-256
+``025b5a10...`` for the top and ``19442e5f...`` for the slice), so the
+thread count does not change them. Every CI step passed in 44 minutes except
+the flow gate, which stopped on the slice's -0.3 ps, not listed. Equivalence,
+scan shift and four-state pass on both final netlists there.
+
+The slice's whole sign-off of this layout fails port skew, 42.0 ps against
+37.0 ps (run slice-22), so the layout is not adopted and its scripts stay on
+a branch. The top's whole sign-off, the power ratio, the SLVT share and the
+hand-off views were not run.
