@@ -38,9 +38,11 @@ Every other check passes, among them slack, electrical, DRC, LVS, routing,
 the grid and the bench on the netlists. The late port registers are the
 table agent's write-data inputs (``u_agent.wdata_a``), 42 ps after the
 mean of the port registers. The new synthesis and placement built the
-agent's gated branch differently, and the slice's flow has no step that
-balances port registers against that mean (the top's has one). The layout
-of runs slice-21 and top-43 is therefore not adopted as it stands. The fix to
-try is that balance in the slice's final stage, as ``flow/port_balance.tcl``
-does for the top's port registers, or a tighter skew bound on the agent's
-gated branch at the tree.
+agent's gated branch differently. The slice's flow has no step that
+balances port registers. The top's (``flow/port_balance.tcl``) only delays
+output registers that the clock reaches early, and these are late input
+registers, which need an earlier leaf of the tree instead. The layout of
+runs slice-21 and top-43 is therefore not adopted as it stands. The fixes to
+try are a bound on the skew of the agent's gated branch at the tree, or a
+step in the slice's final stage that moves late port registers onto an
+earlier leaf.
