@@ -1290,10 +1290,10 @@ drop.
 Open items
 ----------
 
-Run top-39, the whole sign-off of the release build, passes timing, slew,
-port skew, DRC, LVS and routing at the top. It signs off the layout of
-top-31 with the engineering change of top-38. The block is still not signed
-off. The README's Targets and results table gives every target with its
+Run top-40, the sign-off of release 1.0 in one ``make signoff`` call,
+passes timing, slew, port skew, DRC, LVS and routing at the top, on the
+layout of top-31 with the engineering change of top-38. The block is still
+not signed off. The README's Targets and results table gives every target with its
 latest figure and the run that measured it, and ``signoff/pending`` lists
 each open miss with its figure and cause. Their figures change with every
 run, so read both before you plan around the block. These misses reach the

@@ -145,12 +145,19 @@ These items are open, each with its figure and cause in `signoff/pending`:
   so both of its IR items carry a reason starting 'tool:', and the project's
   own check, `make ir-top`, stands in for them. That check meets the 1.4%
   share on VDD (1.203%) and misses it on VSS (1.733%) in the die's two south
-  corners, whose bump sites both belong to VDD. Denser VSS straps on M7 over
-  the slices bring VSS to 1.298%, but they cost the routing of the engine's
-  buses (run top-37).
+  corners, whose bump sites both belong to VDD. Three grids were tried.
+  Denser VSS straps on M7 over every slice gave 1.298% but cost the routing
+  of the engine's buses (run top-37). Handing the corners' VDD M8 to VSS
+  moved the miss to VDD (run top-41). VSS straps over the end slices' outer
+  south corners alone give 1.388% (run top-42), and their layout routes
+  clean (run top-43), but it came with the slice below, so it is not
+  adopted yet.
 - Flat timing across both levels, -5.84 ps at `key_ready[2]`. The slice's
   view is written without the derate on its clock-to-output arcs, which
-  hides the miss from the top's flow and sign-off.
+  hides the miss from the top's flow and sign-off. A slice with its own
+  375 ps `key_ready` budget passes flat timing (+5.78 ps, runs slice-21 and
+  top-43), but fails port skew at its sign-off, 42.0 ps against 37.0 ps at
+  the table agent's write-data registers (run slice-22).
 - The outline, 2.13 to 1 against about 2.5 to 1, after three outlines.
 - The flow's own setup slack at the top, -0.1 ps, where the sign-off reads
   +10.5 ps on the same layout.
