@@ -94,6 +94,8 @@ something. Among them are these records:
 
 - `runs/top-40.rst`, this release's `make signoff` call
 - `runs/top-39.rst`, the first whole sign-off of the release layout
+- `runs/top-41.rst` to `runs/top-43.rst`, `runs/slice-21.rst` and
+  `runs/slice-22.rst`, the grid and `key_ready` trials after the release
 - `runs/top-38.rst`, the engineering change
 - `runs/top-36.rst`, the sign-off of top-31 before the change
 - `runs/handoff-03.rst`, the hand-off views
