@@ -1268,8 +1268,8 @@ RTL ties ``scan_out`` to 0.
 The longest chain, and so the shift length of a pattern, is chain 34 with
 4,828 flops. The chains hold 51,228 flops in all. The counts are those that
 the layout's scan check traced after placement in each run, and
-``make scan-shift`` traced the same on the release's final netlists (run
-top-39).
+``make scan-shift`` traced the same on the release's final netlists (runs
+top-39 and top-40).
 Chains 0 to 31 run from the top's ports straight through the slices'
 south-edge scan pins, and the top puts a buffer behind each of the scan
 inputs of chains 32 to 35. Shifting leaves every register at a random value,
