@@ -46,14 +46,14 @@ help:
 test:
 	scripts/ci.sh
 
-# Both levels to GDS, with the slice's views for the top
+# Both levels to GDS
 flow: fle_slice-gds fle_slice-views fle_slice-image fle_top-eco fle_top-gds fle_top-image fle_top-bumps
 
 flow-gate: flow
 	python3 scripts/flow_gate.py
 
-# The floorplan check reads the final top unless FLOORPLAN_DEF names another
-# layout, which must be built already (CI gives build/fle_top/5_placed.def)
+# Check the final top unless FLOORPLAN_DEF names another layout, which must
+# already be built (CI passes build/fle_top/5_placed.def)
 FLOORPLAN_DEF ?= build/fle_top/final.def
 
 ifeq ($(FLOORPLAN_DEF),build/fle_top/final.def)
@@ -62,12 +62,11 @@ endif
 check-floorplan:
 	scripts/check_floorplan.sh $(FLOORPLAN_DEF)
 
-# The whole sign-off. The slice's run goes beside the top's flow (make -j2
-# signoff), and the top's follows it, since the top reads the slice's verdict.
-# The project's own checks come last, because flat timing, the top's drop and
-# the power ratio read the sign-off's parasitics and power tables. Every step
-# runs even where one before it failed, and each level's exit status is kept
-# beside its reports.
+# Sign-off
+# Run the top's sign-off after the slice's, because the top reads the slice's
+# verdict. The project's own checks run last because flat timing, the top's
+# drop and the power ratio read the sign-off's parasitics and power tables.
+# Every step runs even after an earlier one fails.
 OWN_CHECKS = flow-gate check-floorplan equivalence scan-shift four-state flat-timing ir-top power-ratio vt-share
 SLICE_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
 SIGNOFF_RECORD ?= --record
@@ -91,7 +90,7 @@ signoff: build/signoff/fle_top.status
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: no step failed (a level whose verdict is SIGNOFF OPEN is not signed off)"
 
-# Pictures for the README, scaled from the flow's own
+# Scale the flow's pictures for the README
 doc-images: flow
 	convert build/fle_top/fle_top_layout.png -resize 900x doc/images/fle_top_layout.png
 	convert build/fle_slice/fle_slice_layout.png -resize 500x doc/images/fle_slice_layout.png

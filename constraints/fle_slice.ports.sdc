@@ -1,8 +1,8 @@
 # fle_slice port budgets
 
-# Drive inputs, the clock too, as the top's buffers do. Timing views are
-# written with port_drivers set to 0, because write_timing_model would count
-# the driver into every arc.
+# Drive every input, the clock included, as the top's port buffers do. The
+# timing views are written with port_drivers at 0, because the timing model
+# would otherwise count the driver into every arc.
 if {![info exists ::port_drivers] || $::port_drivers} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 }
@@ -11,14 +11,15 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Budgets in ps from the mean clock arrival. Every path between top and slice
-# is registered on both sides or ends at a top port. Key lanes: the top's 300 ps
-# plus 30 ps for its port buffer and about 9 um of wire across its south strip.
-# Results: the top registers them in a region just above the slice, so the
-# slice delivers them early and leaves the top its short wire and setup.
-# Update, seed and reset: the top's register and its wire from the update
-# engine to the farthest slice get 450 ps, leaving the slice 268.7 ps
-# (740.7 - 22 - 450) to its first or from its last register.
+# Port budgets (ps) from the mean clock arrival
+# Every path between top and slice is registered on both sides or ends at a
+# top port. The key lanes get the top's 300 ps plus 30 ps for its port buffer
+# and about 9 um of wire across its south strip. The top registers the results
+# just above the slice, so the slice must deliver them early and leave the top
+# only its short wire and setup. For the update, seed and reset paths, 450 ps
+# go to the top's register and its wire from the update engine to the farthest
+# slice, which leaves the slice 268.7 ps (740.7 - 22 - 450) to its first or
+# from its last register.
 set key_budget 330
 set result_budget 450
 set agent_budget 450
@@ -45,9 +46,10 @@ set_input_delay {*}$outside -min 0 $agent_inputs
 set_output_delay {*}$outside -max $agent_budget $agent_outputs
 set_output_delay {*}$outside -min 0 $agent_outputs
 
-# Test ports. Scan enable and test mode change only between shift and
-# capture, with many cycles to spare, so they get no outside delay. Both are
-# held by case analysis in the sign-off modes and are timed in layout alone.
+# Test ports
+# Scan enable and test mode change only between shift and capture, many
+# cycles apart, so they get no outside delay. Both are held by case analysis
+# in the sign-off modes and are timed only in layout.
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside 0 [get_ports {scan_en test_mode}]

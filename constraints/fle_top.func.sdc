@@ -10,8 +10,8 @@ create_clock -name cfg_clk -period 2000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 60 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
-# Functional mode holds scan shift and test mode off. Layout sets
-# free_test_ports to leave both free, so that repair also sees the shift paths.
+# Hold scan enable and test mode off. Layout sets free_test_ports to leave
+# both free, so that repair also sees the shift paths.
 if {![info exists ::free_test_ports] || !$::free_test_ports} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
@@ -20,9 +20,8 @@ source constraints/fle_derate.sdc
 source constraints/fle_top.ports.sdc
 source constraints/fle_top.crossings.sdc
 
-# Scan chains shift only in shift mode, which times them at 10 ns. Here scan_en
-# is held at 0, so a scan input reaches no register and a scan output is never
-# sampled. The slices' timing views cannot see that case analysis behind their
-# own scan pins, so the scan inputs are held too and the scan outputs are cut.
+# Hold the scan inputs and cut the scan outputs. With scan_en at 0 they time
+# nothing, but the slices' timing views cannot see that case analysis behind
+# their own scan pins. Shift mode times the chains at 10 ns.
 set_case_analysis 0 [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]

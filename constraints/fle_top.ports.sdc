@@ -1,6 +1,6 @@
 # fle_top port budgets
 
-# Drive inputs, the clocks too, with the specification's buffer
+# Drive every input, the clocks included
 if {![info exists ::port_drivers] || $::port_drivers} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 }
@@ -30,7 +30,8 @@ set_input_delay {*}$cfg_outside -min 0 $stream_inputs
 set_output_delay {*}$cfg_outside -max 800 $stream_outputs
 set_output_delay {*}$cfg_outside -min 0 $stream_outputs
 
-# Test ports: chain 35 holds the configuration registers, the rest the core's.
+# Test ports
+# Chain 35 holds the configuration registers and the others the core's.
 # Chains 0 to 31 run straight through the slices, whose own scan budget is
 # 300 ps, so the top keeps 200 ps and leaves 100 ps for its wires.
 set scan_budget 200
@@ -49,7 +50,7 @@ set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[35]}]
 set_output_delay {*}$cfg_outside -max $scan_budget [get_ports {scan_out[35]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[35]}]
 
-# Scan enable and test mode change only between shift and capture, with many
-# cycles to spare, so they get no outside delay. Both are held by case analysis
-# in the sign-off modes and are timed in layout alone.
+# Scan enable and test mode change only between shift and capture, many
+# cycles apart, so they get no outside delay. Both are held by case analysis
+# in the sign-off modes and are timed only in layout.
 set_input_delay {*}$core_outside 0 [get_ports {scan_en test_mode}]

@@ -8,7 +8,7 @@ create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 60 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
-# Shift mode holds scan enable and test mode on.
+# Hold scan enable and test mode on
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 
 source constraints/fle_derate.sdc

@@ -33,7 +33,8 @@ proc scan_loads {net} {
 # Walk every chain from its scan input to its scan output
 set total 0
 set failures 0
-# Walk the chains that this level stitches; the top's others pass to the slices
+# Take the chains that this level stitches, since the top's others pass
+# through the slices
 set chain_ports {}
 if {[info exists ::scan(chain_ports)]} {
     set chain_ports $::scan(chain_ports)
@@ -72,6 +73,7 @@ foreach index $chain_ports {
     incr total $length
 }
 
+# Count the scan flops
 set flops 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} { incr flops }

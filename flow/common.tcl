@@ -18,7 +18,7 @@ if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
 
 set_thread_count $::place(threads)
 
-# Call a tool's own step hook, if the make include names one
+# Run a step hook, if the make include names a hooks file
 proc flow_hook {name} {
     if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
         source $::env(FLOW_HOOKS)
@@ -60,7 +60,8 @@ proc read_views {corners} {
     }
 }
 
-# Read the constraints with the test ports free, so that repair sees shift paths too
+# Read the constraints, by default with the test ports free so that repair
+# also sees the shift paths
 proc read_constraints {} {
     set ::free_test_ports 1
     if {[info exists ::place(free_test_ports)]} {
@@ -78,19 +79,19 @@ proc open_stage {name {corners slow}} {
     read_constraints
 }
 
-# Time the built clock tree, and the port budgets from its mean arrival. Load
-# or estimate the parasitics first: read on bare wires, the budgets took a
-# reference register up to 130 ps earlier than the sign-off's (runs/top-22.rst).
-# Each read replaces the port delays of the one before.
+# Time the built clock tree and the port budgets from its mean arrival
+# Load or estimate the parasitics before the call. Read on bare wires, the
+# budgets took a reference register up to 130 ps earlier than sign-off did
+# (run top-22). Each call replaces the port delays of the one before.
 proc read_clocked_constraints {} {
     set ::clock_tree_built 1
     read_constraints
     set_propagated_clock [all_clocks]
 }
 
-# Repair slew, capacitance and fan-out on every net. Ports that the
-# constraints hold by case analysis keep all their loads in a repair, so the
-# level's held ports are freed for it and held again after.
+# Repair slew, capacitance and fan-out on every net
+# Repair skips the nets of ports held by case analysis, so the level's held
+# ports are released for it and held again afterwards.
 proc repair_design_held_ports_free {args} {
     set held {}
     if {[info exists ::place(buffer_held_ports)]} {
@@ -140,7 +141,7 @@ proc report_gate {name} {
         }
     }
     foreach net {VDD VSS} {
-        # Check a grid fed at bumps, which has no supply pin, as it stands
+        # Check a grid fed at bumps without terminals, since it has no supply pin
         set options {}
         if {[llength [[[ord::get_db_block] findNet $net] getBTerms]] == 0} {
             lappend options -dont_require_terminals
@@ -167,12 +168,11 @@ proc clock_arrival {pin} {
     return [expr {($early + $late) / 2}]
 }
 
-# Clock each block late enough that the mean arrival at its registers meets
-# the mean at the top's own registers, from which every port budget counts.
-# The tree builder balances a block's pin against its longest insertion
-# instead, which left the slices' registers about 90 ps early and their key
-# inputs 35 ps short (run top-21). Buffers are added at the block's clock
-# pin one at a time, each about 17 ps at SS.
+# Delay each block's clock until the mean arrival at its registers meets the
+# mean at the top's registers, from which every port budget counts. The tree
+# builder balances a block pin against its longest insertion instead, which
+# left the slices' registers about 90 ps early and their key inputs 35 ps
+# short (run top-21). Each buffer added at the pin gives about 17 ps at SS.
 proc align_block_clocks {parasitics} {
     if {![info exists ::cts(block_clock_buffer)]} {
         return

@@ -6,11 +6,11 @@ open_stage 5_placed {slow fast}
 set_routing_layers -signal $::route(signal_layers) -clock $::route(clock_layers)
 
 # Estimate clock wires on M5, whose resistance is a third of the platform's
-# average, so that the tree is sized for the layers it will take
+# average, so that the tree is sized for the layers it will use
 set_wire_rc -clock -layer $::cts(wire_layer)
 
-# Take the clock pins of the macros that the level names off the clock, so
-# that the tree builder does not give them a tree of their own
+# Detach the clock pins of the macros that the level names, so that the tree
+# builder does not build them a tree of their own
 set block [ord::get_db_block]
 set leaf_macros {}
 foreach inst [$block getInsts] {
@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
-# Build the tree through the clock gates, with a bound on skew
+# Build the clock tree
 clock_tree_synthesis -root_buf $::cts(root_buffer) -buf_list $::cts(buffers) \
     -max_skew $::cts(max_skew) -apply_ndr root_only
 
@@ -50,10 +50,10 @@ proc tree_nets {root} {
     return $nets
 }
 
-# Hang each of those macros beside the leaf of the nearest register of its
-# clock, on a buffer of its own fed like that leaf's buffer. Hung on the leaf
-# net itself, the macros' load took 24 clock pins of those leaves over the
-# clock slew limit (run top-19).
+# Clock each of those macros from a buffer of its own, placed at the macro
+# and fed like the leaf buffer of its nearest register. Hung on the leaf net
+# itself, the macros' load took 24 clock pins of those leaves over the clock
+# slew limit (run top-19).
 set macro_buffers 0
 foreach {inst clock_net} $leaf_macros {
     set nets [tree_nets $clock_net]
@@ -102,7 +102,7 @@ foreach {inst clock_net} $leaf_macros {
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# Time the built tree on placed wires, then repair setup at the slow corner and hold at both
+# Time the tree on placed wires and align the block clocks
 set_wire_rc -clock -layer $::cts(wire_layer)
 estimate_parasitics -placement
 read_clocked_constraints
@@ -111,21 +111,21 @@ set_wire_rc -clock -layer $::cts(wire_layer)
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
-# Repair slew and load again where the level asks, ahead of timing repair.
-# Placement and the tree move the scan enable's loads after its repair at
-# placement, and one BUFx3 was left driving 15 SE pins of the locator gates
-# at 0.687 ns (run top-29).
+# Repair slew and load again where the level asks, then setup at the slow
+# corner and hold at both. Placement and the tree move the scan enable's
+# loads after its first repair, which left one BUFx3 driving 15 SE pins of
+# the locator gates with 0.687 ns of slew (run top-29).
 if {[info exists ::cts(design_margin)]} {
     repair_design_held_ports_free -slew_margin $::cts(design_margin) -cap_margin $::cts(design_margin)
 }
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::cts(hold_margin)
 
-# Repair hold in shift mode too, where the scan inputs and the chains' hops
-# are timed. The functional constraints hold them off by case analysis, which
-# left scan_in[32] 70 ps short of hold in shift mode at sign-off (run top-19).
-# Hold does not depend on the period, so the functional clocks stand, and
-# the margin is the functional one.
+# Repair hold in shift mode as well, where the scan inputs and the hops
+# between chain flops are timed. The functional constraints hold them off,
+# which left scan_in[32] 70 ps short of hold in shift mode at sign-off (run
+# top-19). Hold does not depend on the period, so the functional clocks and
+# margin are kept.
 if {[info exists ::route(shift_hold_repair)] && $::route(shift_hold_repair)} {
     set test_ports [get_ports {scan_en test_mode}]
     unset_case_analysis $test_ports

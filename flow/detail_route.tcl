@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 open_stage 7_global_route {slow fast}
 set_routing_layers -signal $::route(signal_layers) -clock $::route(clock_layers)
 
-# Route on the tracks and keep the last violations
+# Run the detailed route and check antennas
 detailed_route -output_drc $build_dir/reports/8_route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build_dir/reports/8_route_antenna.rpt
 

@@ -7,10 +7,9 @@ fle_top_LAST_STAGE = 9_eco
 
 include tools/eco.mk
 
-# The change buffers the nets of the test ports and splits the data nets that
-# the router sent round the channel under the locators. It writes final.def,
-# final.v and final.spef of the top anew, so everything that reads them waits
-# for it.
+# The change buffers the test port nets and splits the data nets that the
+# router sent round the channel under the locators. It rewrites the top's
+# final.def, final.v and final.spef, so everything that reads them waits for it.
 build/fle_top/stamps/eco: FORCE build/fle_top/final.def
 	$(call write_stamp,build/fle_top/9_final.odb $(fle_top_SDC) $(fle_top_SETTINGS) $(fle_top_ROUTE_SETTINGS) \
 		flow/eco.tcl $(FLOW_COMMON) tools/eco.mk tools/eco_hooks.tcl)

@@ -74,7 +74,8 @@ while {[llength $queue]} {
 }
 puts "eco: [dict size $test_nets] nets behind scan_en and test_mode"
 
-# Time the test nets too, whose slews go unreported under case analysis
+# Find the pins near the limits, with the test ports released because case
+# analysis hides the slews of their nets
 unset_case_analysis $test_ports
 set test_share 0.7
 set data_share 0.95
@@ -102,8 +103,8 @@ foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Buffer the test nets. Every other net is held, and the margin costs
-# nothing, since both modes hold the test ports constant.
+# Buffer the test nets alone, with a 30% margin. The margin costs no timing,
+# because both modes hold the test ports constant.
 set_dont_touch [get_nets *]
 set repair_nets {}
 foreach pin $test_violators {
@@ -380,7 +381,7 @@ dict for {net_name late_pins} $data_violators {
 }
 puts "eco: $index data nets split"
 
-# Legalise the new and resized cells alone
+# Legalize the new and resized cells alone
 set changed {}
 set changed_names [dict create]
 set new_cells 0

@@ -8,15 +8,13 @@ set_extraction_rules_file $::platform/rcx_patterns.rules
 extract_parasitics -for_timing
 read_clocked_constraints
 
-# Balance the clock of the output registers against the mean arrival, where
-# the level asks for it
+# Balance the port register clocks where the level asks
 if {[info exists ::final(port_outputs)]} {
     source $flow_dir/port_balance.tcl
 }
 
-# Repair what still misses on extracted wires, routing each round again.
-# This is the scripted engineering change on the routed database, and the
-# router's own repair command stands in the tools' hooks.
+# Repair what still fails on extracted wires, routing again after each round.
+# The repair itself is the routed_repair hook, and the stage stops without it.
 flow_hook routed_repair
 if {![info exists ::routed_repair_done]} {
     error "final: no routed repair ran, since the hooks define none"
@@ -36,10 +34,9 @@ proc router_violations {file} {
     return [list [regexp -all -line {^\s*violation type} $text] $nets]
 }
 
-# Route the nets of any violation that the repair's last routing left again,
-# from scratch. In top-18 a short on M4 in the channel under the locators
-# survived two more detailed routes and stopped the extraction
-# (runs/top-18.rst).
+# Reroute from scratch the nets of any violation that the repair's last route
+# left. A short on M4 in the channel under the locators survived two more
+# detailed routes and stopped the extraction (run top-18).
 detailed_route -check_only -output_drc $build_dir/reports/9_repair_drc.rpt
 lassign [router_violations $build_dir/reports/9_repair_drc.rpt] violations nets
 puts "final: $violations router violations after the routed repair"
@@ -89,7 +86,7 @@ read_clocked_constraints
 report_stage 9_final
 report_gate 9_final
 
-# Add the router's findings to the figures that the flow gate holds against the pending list
+# Add the router's findings to the gate figures
 set report [open $build_dir/reports/9_final_drc.rpt]
 set router_violations [regexp -all -line {^\s*violation type} [read $report]]
 close $report

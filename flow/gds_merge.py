@@ -31,7 +31,7 @@ for path in cell_gds:
     print(f"gds_merge: reading cells from {path}")
     layout.read(path)
 
-# Name every cell still without a drawing and stop unless it may stay empty
+# Stop on any cell still without a layout, unless it may stay empty
 empty = []
 for cell in layout.each_cell():
     if cell.cell_index() == top.cell_index():

@@ -15,7 +15,7 @@ foreach {layer share} $::route(adjustments) {
 # Route on the gcell grid and keep the congestion report
 global_route -congestion_report_file $build_dir/reports/7_congestion.rpt -verbose
 
-# Repair on the routed wires, then route what the repair moved
+# Repair setup and hold on the global route's wires
 estimate_parasitics -global_routing
 read_clocked_constraints
 align_block_clocks global_routing
@@ -23,11 +23,11 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::route(hold_margin)
 
-# Repair hold in shift mode too, where the scan inputs and the chains' hops
-# are timed. The functional constraints hold them off by case analysis, which
-# left scan_in[32] 70 ps short of hold in shift mode at sign-off (run top-19).
-# Hold does not depend on the period, so the functional clocks stand, and
-# the margin is the functional one.
+# Repair hold in shift mode as well, where the scan inputs and the hops
+# between chain flops are timed. The functional constraints hold them off,
+# which left scan_in[32] 70 ps short of hold in shift mode at sign-off (run
+# top-19). Hold does not depend on the period, so the functional clocks and
+# margin are kept.
 if {[info exists ::route(shift_hold_repair)] && $::route(shift_hold_repair)} {
     set test_ports [get_ports {scan_en test_mode}]
     unset_case_analysis $test_ports
@@ -38,6 +38,8 @@ if {[info exists ::route(shift_hold_repair)] && $::route(shift_hold_repair)} {
     set_case_analysis 0 $test_ports
     set_case_analysis 0 [get_ports {scan_in[*]}]
 }
+
+# Legalize the repair and route what it moved
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_final.rpt

@@ -62,15 +62,15 @@ build/handoff/$(1)/$(1).gds: build/handoff/$(1)/stamps/files
 	cp build/$(1)/final.spef build/handoff/$(1)/$(1).spef
 	cp build/$(1)/final.gds $$@
 
-# Pins of the abstract against the layout, and the merged GDS
+# Check the abstract's pins against the layout and the merged GDS
 build/handoff/$(1)/checks/abstract.log: build/handoff/$(1)/$(1)_ss.lib build/handoff/$(1)/$(1).gds scripts/handoff/check_abstract.py
 	@mkdir -p $$(dir $$@)
 	@python3 scripts/handoff/check_abstract.py --top $(1) --lef build/handoff/$(1)/$(1).lef --def build/$(1)/final.def \
 		--netlist build/handoff/$(1)/$(1).v --gds build/handoff/$(1)/$(1).gds > $$@.new 2>&1; \
 		status=$$$$?; cat $$@.new; [ $$$$status -eq 0 ] && mv $$@.new $$@
 
-# Slow timing view against the port budgets of the functional mode, and the
-# fast view against their hold side, since sign-off judges hold there
+# Check the slow view against the functional port budgets, and the fast view
+# against their hold side, since sign-off judges hold there
 build/handoff/$(1)/checks/budgets.log: build/handoff/$(1)/$(1)_ss.lib build/handoff/$(1)/$(1).func.sdc \
 		scripts/handoff/check_budgets.py scripts/handoff/liberty.py
 	@mkdir -p $$(dir $$@)
@@ -87,7 +87,7 @@ build/handoff/$(1)/checks/budgets_ff.log: build/handoff/$(1)/$(1)_ss.lib build/h
 		$$(foreach lib,$$(call handoff_driver_libs,FF),--cell-lib $$(lib)) --table build/handoff/$(1)/checks/budgets_ff.tsv \
 		> $$@.new 2>&1; status=$$$$?; cat $$@.new; [ $$$$status -eq 0 ] && mv $$@.new $$@
 
-# Netlist, parasitics and the constraints of each mode read back in the timer
+# Read the netlist, parasitics and each mode's constraints back in the timer
 build/handoff/$(1)/checks/read_back_%.log: build/handoff/$(1)/$(1).gds build/handoff/$(1)/$(1).%.sdc \
 		build/handoff/$(1)/$(1)_ss.lib scripts/handoff/read_back.sh scripts/handoff/read_back.tcl
 	@READ_TOP=$(1) READ_NETLIST=build/handoff/$(1)/$(1).v READ_SPEF=build/handoff/$(1)/$(1).spef \
@@ -108,10 +108,11 @@ build/handoff/fle_slice/fle_slice_ss.lib: build/handoff/fle_slice/stamps/views
 	@echo "hand-off views: fle_slice, from the flow's own"
 	cp $(fle_slice_HANDOFF_VIEWS) build/handoff/fle_slice/
 
-# One corner a session, the slow one last since it also writes the abstract
+# Read the top back only after the slice's view is in place
 build/handoff/fle_top/checks/read_back_func.log build/handoff/fle_top/checks/read_back_shift.log: \
 	build/handoff/fle_slice/fle_slice_ss.lib
 
+# One corner a session, the slow one last since it also writes the abstract
 build/handoff/fle_top/fle_top_ss.lib: build/handoff/fle_top/stamps/views
 	@echo "hand-off views: fle_top"
 	HANDOFF_DIR=build/handoff/fle_top HANDOFF_STAGE=$(fle_top_LAST_STAGE) FLOW_CORNER=fast $(call layout_command,fle_top,flow/handoff_views.tcl,build/handoff/fle_top/views_fast.log)

@@ -11,7 +11,7 @@ read_db $build_dir/$::env(HANDOFF_STAGE).odb
 read_spef $build_dir/final.spef
 
 # Hold the test ports as the sign-off modes do. Layout leaves them free at
-# the slice, which is no mode of the block.
+# the slice, which matches no mode of the block.
 set ::place(free_test_ports) 0
 set ::design(sdc) constraints/$level.$mode.sdc
 read_clocked_constraints

@@ -6,7 +6,7 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: rails on M1 and M2, straps on M6, block pins on M6
+# Add the M1 and M2 rails and the M6 straps and pins
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -45,10 +45,10 @@ if {$core_x1 > $x + 1.0} {
 # Put an M5 strap pair at both row ends of every column, and more pairs
 # between them at most ::power(m5_pitch) apart. The worst drop of the fixed
 # 5.4 um pattern lay in the bank-pair channels, whose rows reached one strap
-# per net 3 to 4 um away (runs/slice-12.rst). Over a macro's span the pairs
-# feed the rows of the south strip, and the macro's own grid takes their place
-# over the macro. The pair's first strap (VSS) is centred on the offset and
-# its VDD strap lies east of it.
+# per net 3 to 4 um away (run slice-12). Over a macro's span the pairs feed
+# the rows of the south strip, and the macro's own grid takes their place
+# over the macro. Each pair's VSS strap is centred on the offset, with its
+# VDD strap to the east.
 set strap_width 0.12
 set strap_spacing 0.072
 set inset 0.2
@@ -72,7 +72,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# SRAMs: M5 straps over each macro join its M4 supply pins to the M6 straps
+# Join each SRAM's M4 supply pins to the M6 straps through M5 straps over it
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::floorplan(macro_cell) \
     -halo [lrepeat 4 $::floorplan(macro_halo)]
 add_pdn_stripe -grid sram -layer M5 -width $strap_width -spacing $strap_spacing -pitch 5.4 -offset 1.0

@@ -37,8 +37,8 @@ add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch \
     -offset $m9_offset -starts_with POWER -allow_out_of_core
 
 # Join the layers
-# The M6-M7 and M8-M9 cuts get a wider pitch than the default, whose via
-# arrays break the kit's cut spacing on those layers.
+# Space the M6-M7 and M8-M9 cuts wider than the default, whose via arrays
+# break the kit's cut spacing on those layers.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -1,4 +1,4 @@
-# Block and port register clock balance on the routed database
+# Routed clock balance
 
 set block [ord::get_db_block]
 set mean [mean_clock_arrival $::final(port_clock) slow]
@@ -8,9 +8,9 @@ set new_buffers {}
 # Bring each block's clock pin back to the top's mean less the block's own
 # insertion, now on routed wires. The global route had put the mean 55 ps
 # above the routed one, and its delay buffers left the slices 29 to 46 ps
-# late, so key_ready missed setup by 37 ps (run top-29). Buffers nearest the
-# pin are taken out, or more are added, each worth the delay of the chain's
-# own first buffer.
+# late, so key_ready missed setup by 37 ps (run top-29). Delay buffers are
+# removed from the pin end of the chain or added there, each counted at the
+# delay of the chain's first buffer.
 if {[info exists ::cts(block_clock_buffer)]} {
     foreach name $::design(slice_instances) {
         set inst [$block findInst $name]
@@ -134,8 +134,9 @@ dict for {name loads} $early {
     }
 }
 
-# Legalise the new buffers alone, fill the rows again and route the changed
-# nets. The port buffer names get a number appended.
+# Legalize the new buffers alone, fill the rows again and route the changed
+# nets. The port buffers are matched by prefix, because insert_buffer appends
+# a number to their names.
 set locked {}
 foreach inst [$block getInsts] {
     if {[string match port_clock_delay_* [$inst getName]] || [lsearch -exact $new_buffers [$inst getName]] >= 0} {

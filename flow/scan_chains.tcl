@@ -22,9 +22,10 @@ proc compare_by {key a b} {
     return [expr {[$key $a] - [$key $b]}]
 }
 
-# Order flops into chains: west half first, then east; each half is cut into
-# bands from south to north. A chain runs out along the south part of its band
-# and back along the north part, so it starts and ends at the outer edge.
+# Order flops into chains, the west half first and then the east, each half
+# cut into bands from south to north. A chain runs out along the south part of
+# its band and back along the north part, so it starts and ends at the outer
+# edge.
 proc order_chains {flops count} {
     set chains {}
     set halves [cut_runs $flops 2 inst_x]
@@ -90,6 +91,7 @@ proc drive_output {name net} {
     }
 }
 
+# Remove the tie cells of a net left without loads
 proc remove_tie {net} {
     set loads 0
     set ties {}

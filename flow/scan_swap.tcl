@@ -1,7 +1,8 @@
 # Scan flop swap
 
-# Swap every rising-edge flop for its scan twin. Both keep the output as QN, so
-# the stored polarity stays. Scan input is left open for the stitch.
+# Swap every rising-edge flop for its scan equivalent
+# Both cells drive QN, so the stored polarity is kept. The scan input is left
+# open for the stitch.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]

@@ -1,7 +1,7 @@
 # Block views from the final layout
 
-# One corner a session: with several loaded, every view takes the slow
-# clock-to-output and hides hold at the top.
+# Run one corner a session. With several corners loaded, every view takes
+# the slow clock-to-output and hides hold at the top.
 source [file join [file dirname [info script]] common.tcl]
 
 set corner $::env(FLOW_CORNER)

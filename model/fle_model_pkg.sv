@@ -2,7 +2,7 @@
 
 package fle_model_pkg;
 
-  // opcodes
+  // Opcodes
   localparam logic [7:0] OP_INSERT = 8'h01;
   localparam logic [7:0] OP_DELETE = 8'h02;
   localparam logic [7:0] OP_CLEAR  = 8'h03;
@@ -12,7 +12,7 @@ package fle_model_pkg;
   localparam logic [7:0] OP_QUERY  = 8'h07;
   localparam logic [7:0] OP_PRESET = 8'h08;
 
-  // statuses
+  // Response statuses
   localparam logic [7:0] ST_OK           = 8'h00;
   localparam logic [7:0] ST_COUNTER_FULL = 8'h01;
   localparam logic [7:0] ST_GROUP_FULL   = 8'h02;
@@ -23,7 +23,7 @@ package fle_model_pkg;
   localparam logic [7:0] ST_MALFORMED    = 8'h07;
   localparam logic [7:0] ST_BAD_OPCODE   = 8'h08;
 
-  // table geometry
+  // Table geometry
   localparam int SLICES = 4;
   localparam int BANKS = 4;
   localparam int WORDS = 256;
@@ -87,13 +87,13 @@ package fle_model_pkg;
     endcase
   endfunction
 
-  // pointer slot fields
+  // Build a pointer slot
   function automatic logic [28:0] fle_slot(input logic [4:0] offset, input logic [11:0] fp,
                                            input logic [10:0] index);
     return {1'b1, offset, fp, index};
   endfunction
 
-  // locator entry: valid, bank, four indices, fingerprint
+  // Build a locator entry
   function automatic logic [77:0] fle_locator_entry(input logic [1:0] bank,
                                                     input logic [63:0] indices);
     return {11'h0, indices[63:52], indices[51:0], bank, 1'b1};
@@ -149,7 +149,7 @@ package fle_model_pkg;
       counter_table[slice][bank][addr] = word;
     endfunction
 
-    // state access
+    // State access
     function logic [15:0] counter_word_nibble(input int slice, input int bank, input logic [12:0] idx);
       return {12'h0, counter_table[slice][bank][idx[12:5]][4*idx[4:0] +: 4]};
     endfunction
@@ -173,7 +173,7 @@ package fle_model_pkg;
       return count;
     endfunction
 
-    // lowest counter, lower bank on a tie
+    // Lowest counter, lower bank on a tie
     function int choose_bank(input logic [3:0] counters [BANKS]);
       int best = 0;
       for (int b = 1; b < BANKS; b++)
@@ -208,8 +208,8 @@ package fle_model_pkg;
       end
     endfunction
 
-    // Working copies of pointer words are kept in a small list keyed by bank and address
-    // so that a mover landing in a word already touched by this insert sees earlier edits.
+    // Working copies of pointer words, keyed by bank and address
+    // A mover placed in a word this insert has already changed must see those edits.
     local int           work_bank [$];
     local logic [7:0]   work_addr [$];
     local logic [127:0] work_word [$];
@@ -264,10 +264,10 @@ package fle_model_pkg;
       bank = 0;
       table_writes = 0;
 
-      // check the locator
+      // Check the locator
       if (locator_table[slice][index][0]) return ST_INDEX_IN_USE;
 
-      // read counters
+      // Read the counters
       indices = fle_indices(key, seed_table[slice]);
       for (int b = 0; b < BANKS; b++) begin
         idx[b] = indices[13*b +: 13];
@@ -277,14 +277,14 @@ package fle_model_pkg;
       foreach (counters[b])
         if (counters[b] == 4'hF) return ST_COUNTER_FULL;
 
-      // raise counters and pick the target
+      // Raise the counters and pick the target
       for (int b = 0; b < BANKS; b++) begin
         counters[b] = counters[b] + 1;
         raised[b][4*idx[b][4:0] +: 4] = counters[b];
       end
       target = choose_bank(counters);
 
-      // find the movers among the residents, under the raised counters
+      // Find the movers under the raised counters
       for (int b = 0; b < BANKS; b++)
         for (int j = 0; j < SLOTS; j++) begin
           slot = pointer_table[slice][b][idx[b][12:5]][29*j +: 29];
@@ -306,7 +306,7 @@ package fle_model_pkg;
           end
         end
 
-      // edit working copies: clear movers, place the new flow, place movers
+      // Clear the movers, then place the new flow and the movers
       work_bank.delete();
       work_addr.delete();
       work_word.delete();
@@ -326,7 +326,7 @@ package fle_model_pkg;
         if (status != ST_OK) return status;
       end
 
-      // commit counters, pointer words and locators
+      // Commit counters, pointer words and locators
       for (int b = 0; b < BANKS; b++) begin
         counter_table[slice][b][idx[b][12:5]] = raised[b];
         changed[b] = 0;
@@ -359,7 +359,7 @@ package fle_model_pkg;
       entry = locator_table[slice][index];
       if (!entry[0]) return ST_NOT_FOUND;
 
-      // clear the slot and the locator
+      // Clear the slot and the locator
       b = int'(entry[2:1]);
       indices = fle_locator_indices(entry);
       idx = indices[13*b +: 13];
@@ -451,7 +451,7 @@ package fle_model_pkg;
       expected = fle_packet_beats(opcode);
       if (expected == 0) return fle_response(opcode, ST_BAD_OPCODE, tag);
 
-      // check tlast on every beat of the packet
+      // Check tlast on every beat
       if (beats.size() < expected || lasts.size() < expected)
         return fle_response(opcode, ST_MALFORMED, tag);
       for (int i = 0; i < expected - 1; i++)

@@ -25,7 +25,7 @@ module fle_cfg_decoder
   logic       final_beat;
   logic [1:0] error;
 
-  // Take a beat only while the FIFO half is out of reset and the slot is free
+  // Take a beat outside a FIFO reset and while the FIFO has room
   assign tready = !hold && (drop_q || beat_q != 3'd0 || !fifo_full);
   assign take = tvalid && tready;
   assign header = beat_q == 3'd0;
@@ -74,8 +74,8 @@ module fle_cfg_decoder
   // Publish at the last beat or at the first error
   assign fifo_push = take && !drop_q && (final_beat || tlast || error != ERR_NONE);
 
-  // Track beats and the dropped tail of a bad packet. A core reset flushes the slot being
-  // filled, so the rest of that packet is dropped too.
+  // Track beats and the dropped tail of a bad packet
+  // A core reset flushes the entry being filled, so the rest of that packet is dropped too.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       beat_q <= '0;

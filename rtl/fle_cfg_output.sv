@@ -17,7 +17,7 @@ module fle_cfg_output (
 
   assign fifo_pop = !hold && !fifo_empty && (!valid_q || tready);
 
-  // Only the configuration reset clears it, so a beat on the port is never cut by a core reset
+  // Clear on the configuration reset only, so that a core reset cannot cut a beat on the port
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       valid_q <= 1'b0;

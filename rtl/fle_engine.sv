@@ -243,13 +243,13 @@ module fle_engine
     .fp       (hash_fp)
   );
 
-  // Take a command once the locators are clear and a response slot is free
+  // Take a command when idle, with a free response slot and no FIFO reset
   assign start = state_q == S_IDLE && !cmd_empty && !rsp_full && !hold;
   assign cmd_pop = start;
 
-  // Gate the working registers while the engine waits for a command
-  // A register on work_clk either loads only outside S_IDLE or in reset, or is read only a
-  // cycle after the engine has left S_IDLE (the r1 stage), so the closed gate changes no
+  // Gate the working registers while the engine is idle
+  // Every register on work_clk loads only outside S_IDLE or in reset, or is first read in
+  // the r1 stage, a cycle after the engine leaves S_IDLE, so the closed gate changes no
   // result. The state, the command register and the resident valid bits stay on clk.
   assign busy = state_q != S_IDLE;
 
@@ -444,8 +444,8 @@ module fle_engine
     end
   end
 
-  // Command register. It follows the FIFO's head while the engine is idle,
-  // so that its wide enable is a state bit rather than the start condition.
+  // Follow the FIFO head while idle
+  // The enable of this wide register is then a state bit rather than the start condition.
   always_ff @(posedge clk) begin
     if (state_q == S_IDLE) begin
       cmd_q <= cmd_data;
@@ -470,11 +470,10 @@ module fle_engine
     end
   end
 
-  // Copy the seeds a cycle later into the registers that drive the slices.
-  // These lie beside the slices, up to 400 um from the engine's hash, so they
-  // take no enable or reset. A core reset lasts long enough to zero them from
-  // seed_q. Each slice's copy is clocked only while its slice_open bit, a
-  // register beside the slice, shows reset or a command for that slice.
+  // Copy the seeds to the registers that drive the slices
+  // These are placed beside the slices, up to 400 um from the hash, so they take no
+  // enable or reset. A core reset lasts long enough to clear them from seed_q. Each
+  // copy is clocked only while slice_open shows reset or a command for its slice.
   for (genvar s = 0; s < 4; s++) begin : g_seed
     fle_clock_gate u_seed_gate (
       .clk         (clk),
@@ -569,7 +568,7 @@ module fle_engine
     end
   end
 
-  // Scan residents: locator read, then table read as soon as the entry returns
+  // Scan the residents, reading the table as soon as the locator entry returns
   assign loc_pick = lowest16(resident_q & ~loc_issued_q);
   assign loc_issue = state_q == S_SCAN && loc_pick != 16'd0;
   assign loc_back = lowest16(loc_issued_q & ~loc_returned_q);

@@ -20,7 +20,7 @@ module fle_hash
   logic [PARTS-1:0] part_q;
   logic [31:0]      hash [5];
 
-  // Form partial parities of each key slice
+  // Form partial parities per key group
   for (genvar h = 0; h < 5; h++) begin : g_crc
     for (genvar j = 0; j < 32; j++) begin : g_bit
       localparam logic [KEY_BITS-1:0] MASK = crc_mask(CRC_POLY[32*h +: 32], j);

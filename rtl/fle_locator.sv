@@ -81,8 +81,9 @@ module fle_locator
   logic last_element;
   logic [2:0] next_element;
 
-  // Register functional accesses beside the engine. The locator pairs lie up
-  // to 400 um away, so an access crosses the north strip in a cycle of its own.
+  // Register functional accesses beside the engine
+  // The locator pairs are up to 400 um away, so an access takes a cycle of its own
+  // to cross the north strip.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       access_valid_q <= 1'b0;
@@ -91,7 +92,7 @@ module fle_locator
     end
   end
 
-  // Gate the access registers while the engine waits for a command
+  // Gate the access registers while the engine is idle
   fle_clock_gate u_access_gate (
     .clk         (clk),
     .enable      (access_open),
@@ -121,9 +122,9 @@ module fle_locator
     end
   end
 
-  // Open each pair's registers a cycle ahead of its access, from a register beside the pair
-  // The engine's slice select lies 400 um away, too far for a clock gate's enable, so
-  // pair_open_q takes the engine's state a cycle early and the load enable stays as it was.
+  // Open each pair's registers from a register beside the pair
+  // The engine's slice select is 400 um away, too far for a clock gate enable, so
+  // pair_open_q copies the engine's state a cycle ahead of the access.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       pair_open_q[p] <= !srst_n || (access_open && access_slice == 2'(p));
@@ -146,7 +147,7 @@ module fle_locator
     end
   end
 
-  // Eight macros, locator 0 holds bits 38:0 and locator 1 bits 77:39 of an entry
+  // Eight macros, with entry bits 38:0 in locator 0 and bits 77:39 in locator 1
   for (genvar p = 0; p < 4; p++) begin : g_pair
     for (genvar h = 0; h < 2; h++) begin : g_half
       fle_sram_2048x39 u_sram (
@@ -226,8 +227,9 @@ module fle_locator
   assign last_element = !march_q || element_q == 3'd5;
   assign next_element = element_q + 3'd1;
 
-  // Register the start, whose condition comes from the engine's state and
-  // the agents' ready bits and whose enable reaches the whole sequencer
+  // Register the start
+  // Its condition comes from the engine state and the agents' ready bits, and it
+  // enables the whole sequencer.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       start_q <= 1'b0;

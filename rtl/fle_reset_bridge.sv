@@ -45,8 +45,9 @@ module fle_reset_bridge (
     .sync_out(cfg_sees_ack)
   );
 
-  // A side that resets clears its own pointers only once the far side holds, and keeps
-  // its request up one cycle past that, so the far side never sees a stale pointer
+  // Flush the pointers
+  // A resetting side clears its own pointers only once the far side holds, and keeps its
+  // request up one cycle longer, so that the far side cannot see a stale pointer.
   assign core_flush = (core_req_q && core_sees_ack) || core_sees_cfg_req;
   assign cfg_flush = (cfg_req_q && cfg_sees_ack) || cfg_sees_core_req;
 
@@ -60,7 +61,7 @@ module fle_reset_bridge (
     cfg_req_q <= !cfg_srst_n || (cfg_req_q && !(cfg_sees_ack && cfg_flushed_q));
   end
 
-  // Hold each port closed from the first cycle either side asks
+  // Hold both ports closed from the first cycle of either request
   assign core_hold = !core_srst_n || core_req_q || core_sees_ack || core_sees_cfg_req;
   assign cfg_hold = !cfg_srst_n || cfg_req_q || cfg_sees_ack || cfg_sees_core_req;
 

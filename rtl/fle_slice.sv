@@ -67,7 +67,7 @@ module fle_slice
   logic                          march_report_bist;
   logic [15:0]                   march_fail;
 
-  // Chains are stitched in the layout
+  // Scan chains are stitched in the layout
   assign scan_out = '0;
 
   // Register the reset, first stage on the free clock
@@ -80,10 +80,10 @@ module fle_slice
   end
 
   // Hold the gate open while any stage is busy
-  // The root gate sees the clock a whole tree ahead of the registers, so its enable is one
-  // register of the last cycle's busy terms plus the free-clock flags that start new work. A
-  // busy term is only ever set from another busy term, so the gate stays open one cycle longer
-  // than the work and never closes under it.
+  // The root gate sees the clock a whole tree ahead of the registers, so its enable is a
+  // register of the last cycle's busy terms plus the free-clock flags that start new work.
+  // A busy term is set only from another busy term, so the gate stays open one cycle past
+  // the work.
   always_ff @(posedge core_clk) begin
     busy_q <= reset_early || reset || (|lane_busy) || agent_busy || march_active || march_done;
   end

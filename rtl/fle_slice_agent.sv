@@ -107,9 +107,9 @@ module fle_slice_agent
   assign busy = valid_a || valid_b || valid_c || valid_d || valid_e || read_f || read_g || upd_rsp_valid;
 
   // Take a request (a)
-  // The request registers hang on one gate for the command and one for each
-  // bank's write data. A single gate for all 571 bits sat high in the tree,
-  // and its enable from upd_valid missed setup by 26 ps (run slice-15).
+  // The request registers use one gate for the command and one per bank of write
+  // data. A single gate for all 571 bits sat high in the clock tree, and its
+  // enable from upd_valid missed setup by 26 ps in run slice-15.
   fle_clock_gate u_request_gate (
     .clk         (clk),
     .enable      (upd_valid && upd_ready),
@@ -298,10 +298,10 @@ module fle_slice_agent
   assign table_read_a = valid_a && is_read(op_a);
   assign march_pending = (valid_a && is_march(op_a)) || (valid_b && is_march(op_b)) || (valid_c && is_march(op_c)) || march_start;
 
-  // Launch key_ready from the free clock, ahead of the root gate, so that it
-  // leaves the slice early in the cycle. Its terms only change on gated edges,
-  // and the root gate stays open one cycle past the work, so it takes the same
-  // values as on the gated clock.
+  // Launch key_ready from the free clock
+  // This is ahead of the root gate, so key_ready leaves the slice early in the cycle.
+  // Its terms change only on gated edges and the root gate stays open one cycle past
+  // the work, so it takes the same values as on the gated clock.
   always_ff @(posedge clk) begin
     if (reset_early || reset) begin
       key_ready <= '0;

@@ -89,9 +89,9 @@ module fle_slice_lane
   assign busy = valid_e0 || valid_e1 || valid_e2 || valid_e3 || valid_e4 || valid_e5 || valid_e6 || res_valid;
 
   // Gate the key register on acceptance, one gate per group of bits
-  // A single gate for all 336 bits sat high in the tree, so its enable check
-  // came early and key_valid missed setup at the top. Each gate clocks one
-  // small group and can sit at the leaf level beside it.
+  // A single gate for all 336 bits sat high in the clock tree, where its enable check
+  // came early, and key_valid missed setup at the top. A gate per small group can be
+  // placed at the leaf level beside it.
   for (genvar group = 0; group < KEY_GROUPS; group++) begin : g_key_gate
     fle_clock_gate u_key_gate (
       .clk         (clk),
@@ -116,7 +116,7 @@ module fle_slice_lane
     tag_e0 <= key_tag;
   end
 
-  // Stage e0 valid runs on the free clock so that it drains before the root gate closes
+  // Keep the e0 valid on the free clock, so that it drains before the root gate closes
   always_ff @(posedge clk) begin
     if (reset_early) begin
       valid_e0 <= 1'b0;

@@ -23,7 +23,7 @@ module fle_sram_256x128 (
   logic [7:0]   addr;
   logic [127:0] wdata;
 
-  // Select functional or march access
+  // Select functional or march access, and keep the macro idle while scan shifts
   assign ce = !scan_en && (march_sel ? march_ce : func_ce);
   assign we = march_sel ? march_we : func_we;
   assign addr = march_sel ? march_addr : func_addr;

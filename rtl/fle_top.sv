@@ -94,8 +94,8 @@ module fle_top
   logic [511:0] req_wdata_q;
 
   // Slice request registers, north side
-  // Arrays whose elements have their own gated clocks are packed, so that no
-  // tool reads them as a memory with several write clocks.
+  // Arrays with a gated clock per element are packed, so that they are not
+  // inferred as a memory with several write clocks.
   logic [3:0]   upd_valid_q;
   logic [3:0][2:0]   upd_op_q;
   logic [3:0][31:0]  upd_addr_q;
@@ -270,8 +270,9 @@ module fle_top
     .seq_fail       (seq_fail)
   );
 
-  // Register each request beside the engine. The slices lie up to 400 um
-  // away, so the request crosses the north strip in a cycle of its own.
+  // Register the request beside the engine
+  // The slices are up to 400 um away, so the request takes a cycle of its own
+  // to cross the north strip.
   always_ff @(posedge core_clk) begin
     if (!core_srst_n[0]) begin
       req_valid_q <= 1'b0;
@@ -280,8 +281,9 @@ module fle_top
     end
   end
 
-  // Gate the request and answer registers beside the engine while it waits for a command.
-  // The engine raises a request and reads an answer only outside S_IDLE.
+  // Gate the request and answer registers beside the engine
+  // The engine raises requests and reads answers only outside S_IDLE, so both
+  // gates follow engine_busy.
   fle_clock_gate u_request_gate (
     .clk         (core_clk),
     .enable      (engine_busy),
@@ -296,7 +298,7 @@ module fle_top
     .gated_clk   (answer_clk)
   );
 
-  // No load enable, which would fan out across the whole request
+  // Load without an enable, which would fan out across the whole request
   always_ff @(posedge request_clk) begin
     req_slice_q <= req_slice;
     req_op_q <= req_op;
@@ -316,10 +318,10 @@ module fle_top
   end
 
   // Open each slice's bus registers from a register beside the slice
-  // The engine's state lies up to 400 um away, too far for a clock gate's enable. A request
-  // reaches upd_*_q two edges after the engine raises it outside S_IDLE, so this copy of the
-  // state, one edge old, opens the gate in time. Reset opens it too, so that the seeds
-  // follow seed_q to zero.
+  // The engine is up to 400 um away, too far for a clock gate enable. A request reaches
+  // upd_*_q two edges after the engine raises it, so this copy of the state, one edge old,
+  // still opens the gate in time. Reset also opens it, so that the seed copies load
+  // the cleared seed_q.
   always_ff @(posedge core_clk) begin
     for (int s = 0; s < 4; s++) begin
       slice_open_q[s] <= !core_srst_n[0] || (engine_busy && req_slice == 2'(s));
@@ -332,7 +334,7 @@ module fle_top
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_slice_bus
-    // Request data needs no enable because a slice reads it only with its valid bit
+    // Gate each slice's request registers
     fle_clock_gate u_request_gate (
       .clk         (core_clk),
       .enable      (slice_open_q[s]),
@@ -340,6 +342,7 @@ module fle_top
       .gated_clk   (slice_request_clk[s])
     );
 
+    // Load without an enable, because a slice reads the data only with its valid bit
     always_ff @(posedge slice_request_clk[s]) begin
       upd_op_q[s] <= req_op_q;
       upd_addr_q[s] <= req_addr_q;
@@ -348,9 +351,9 @@ module fle_top
       upd_wdata_q[s] <= req_wdata_q;
     end
 
-    // Register answers beside each slice
-    // The gate opens for the slice's response pulse and the cycle after it, which brings
-    // the zeros back for the OR beside the engine, and during reset.
+    // Register the answers beside each slice
+    // The gate opens for the response pulse, for the cycle after it to load the zeros
+    // back for the OR beside the engine, and during reset.
     fle_clock_gate u_answer_gate (
       .clk         (core_clk),
       .enable      (upd_rsp_valid[s] || upd_rsp_valid_q[s] || !core_srst_n[s + 1]),
@@ -365,8 +368,8 @@ module fle_top
     end
   end
 
-  // Merge the answers beside the engine, a cycle later. A slice drives zero
-  // data outside its response pulse, so the four are ORed.
+  // Merge the answers beside the engine
+  // A slice drives zero data outside its response pulse, so the four are ORed.
   always_ff @(posedge core_clk) begin
     if (!core_srst_n[0]) begin
       agent_rsp_valid_q <= 1'b0;
@@ -503,12 +506,10 @@ module fle_top
   );
 
   // Register the results above each slice
-  // The results cross about 200 um of north strip to their ports, more than one cycle's
-  // share of wire allows, so the spare cycle of the latency limit registers them here.
-  // The fields are reset too, because a lane's fields are 0 whenever its valid bit is.
-  // Each slice's reset copy resets them, since it is the copy that lies beside the slice.
-  // Their gate opens for a result, the cycle after it and during reset, which is enough
-  // because the slice drives the fields to 0 between results.
+  // The results cross about 200 um of north strip to their ports, more than the wire's
+  // share of a cycle allows, so the spare cycle of the latency limit is spent here. The
+  // fields are reset by the slice's own reset copy, because a lane's fields must be 0
+  // whenever its valid bit is 0.
   for (genvar s = 0; s < 4; s++) begin : g_result_regs
     always_ff @(posedge core_clk) begin
       if (!core_srst_n[s + 1]) begin
@@ -518,9 +519,9 @@ module fle_top
       end
     end
 
-    // The result fields stay on the free clock. A gate enabled by the
-    // slice's result valid missed setup by 29 ps at its enable (run top-25),
-    // since that valid leaves the slice late in the cycle.
+    // Keep the result fields on the free clock. A gate enabled by the slice's
+    // result valid missed setup at its enable by 29 ps in run top-25, because
+    // that valid leaves the slice late in the cycle.
     always_ff @(posedge core_clk) begin
       if (!core_srst_n[s + 1]) begin
         result_hit_q[s] <= '0;
@@ -542,7 +543,7 @@ module fle_top
     assign res_flow_id[13*n +: 13] = {res_hit[n] ? 2'(n / 2) : 2'b00, result_flow_id_q[n / 2][11*(n % 2) +: 11]};
   end
 
-  // The top's own chains are stitched in layout
+  // The top's own scan chains are stitched in the layout
   assign scan_out[35:32] = '0;
 
 endmodule

@@ -1,4 +1,5 @@
 // Top-level constants
+
 package fle_top_pkg;
 
   // Command opcodes

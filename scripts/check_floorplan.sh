@@ -7,7 +7,7 @@ export QT_QPA_PLATFORM=offscreen
 layout_def=${1:-build/fle_top/final.def}
 status=0
 
-# Check the top's layout; every item must pass
+# Check the top's layout
 echo "check_floorplan: fle_top from $layout_def"
 mkdir -p build/fle_top
 if ! FLOORPLAN_DEF=$layout_def openroad -no_init -exit scripts/check_floorplan.tcl \
@@ -17,7 +17,7 @@ if ! FLOORPLAN_DEF=$layout_def openroad -no_init -exit scripts/check_floorplan.t
 fi
 tail -n 1 build/fle_top/check_floorplan.log
 
-# Check the wrong case; it must fail on every expected item
+# Check the wrong case, which must fail on every expected item
 echo "check_floorplan: wrong case from tests/cases/floorplan"
 FLOORPLAN_DEF=tests/cases/floorplan/wrong_floorplan.def \
   FLOORPLAN_SETTINGS=tests/cases/floorplan/wrong_settings.tcl \

@@ -143,7 +143,7 @@ foreach inst [$block getInsts] {
         fail macros/unknown "[$inst getName] of $name is neither slice nor locator"
         set macro_area [expr {$macro_area + $area}]
     } elseif {[regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
-        # Fill, decap and taps fill the rows and do not count as used
+        # Leave fill, decap and tap cells out of the utilization
         continue
     } else {
         lappend cells $inst
@@ -210,7 +210,7 @@ foreach inst $slices {
     set slice_top [expr {max($slice_top, [[$inst getBBox] yMax])}]
 }
 # The pairs of the two middle slices move outward by the same amount, to
-# leave the engine its gap between them
+# leave the engine gap between them
 set shift 0
 if {[info exists ::floorplan(engine_gap)] && [llength $slices] == 4 && [llength $locators] == 8} {
     set slice_width [expr {[[[lindex $slices 0] getBBox] xMax] - [[[lindex $slices 0] getBBox] xMin]}]

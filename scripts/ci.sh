@@ -31,7 +31,7 @@ run() {
   fi
 }
 
-# Run a check of a background chain, keeping its output, time and result
+# Run a background check and keep its log, time and result
 keep() {
   local name=$1 start
   shift
@@ -84,12 +84,11 @@ rm -rf build/ci
 mkdir -p build/ci
 echo "ci: $threads tool threads, $jobs jobs for the checks"
 
-# Sign-off function checks on the RTL, one level at a time, and the
-# reference model, on cores of their own for the whole run
+# Start the function checks on the RTL and the reference model
 step "function checks started in the background"
 background function_checks
 
-# The slice goes to GDS, since the top reads its views
+# Build the slice first, because the top reads its views
 step "slice layout to detailed placement"
 run slice-placed ci_make fle_slice-placed
 

@@ -11,7 +11,7 @@ LANE_PORTS = ("key_valid", "key_ready", "key_flow", "key_tag",
 EDGES = ("south", "north", "west", "east")
 TOKEN = re.compile(r"\(|\)|;|[^\s();]+")
 
-# Turn shape offsets as DEF orients a pin about its placement point
+# Pin shape offsets for each DEF orientation
 ORIENT = {
     "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y),
     "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),

@@ -11,9 +11,9 @@ module fakeram7_2048x39 (
 
   logic [38:0] mem [2048];
 
-  // Planted fault, +locator_fault=ADDRESS:MASK:VALUE:BIT, armed and applied as in the
-  // table model: the first write of ADDRESS whose data matches VALUE under MASK, and
-  // is neither all zeros nor all ones, makes later reads of ADDRESS return BIT as 1.
+  // Planted fault, +locator_fault=ADDRESS:MASK:VALUE:BIT
+  // It works as in the table model. A write of ADDRESS that matches VALUE under MASK and is
+  // neither all zeros nor all ones makes later reads of ADDRESS return BIT as 1.
   bit          fault_on;
   bit          fault_armed;
   logic [10:0] fault_address;
@@ -33,7 +33,8 @@ module fakeram7_2048x39 (
     end
   end
 
-  // A write replaces the word and the read returns the old one. An idle cycle leaves no valid data.
+  // Read the old word, then replace it on a write
+  // An idle cycle leaves the output unknown.
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin

@@ -11,13 +11,11 @@ module fakeram_256x128 (
 
   logic [127:0] mem [256];
 
-  // Planted fault, +table_fault=ADDRESS:MASK:VALUE:BIT (hexadecimal, bit in decimal).
-  // A macro cannot tell its own instance in every build, so the fault is armed in
-  // whichever macro is written at ADDRESS with data whose bits 63:0 match VALUE
-  // under MASK.
-  // Words of all zeros or all ones never arm it, because clears and march
-  // backgrounds write those to every macro. Once armed, reads of ADDRESS return
-  // BIT as 1.
+  // Planted fault, +table_fault=ADDRESS:MASK:VALUE:BIT (BIT in decimal, the rest in hexadecimal)
+  // A macro cannot always tell its own instance, so the fault is armed in any macro written
+  // at ADDRESS with bits 63:0 matching VALUE under MASK. Words of all zeros or all ones do
+  // not arm it, because clears and march backgrounds write them to every macro. Once armed,
+  // reads of ADDRESS return BIT as 1.
   bit           fault_on;
   bit           fault_armed;
   logic [7:0]   fault_address;

@@ -6,7 +6,7 @@ TB_LOGS      := build/tb/logs
 TB_PERIOD_NS ?= 0.7407
 TB_JOBS      ?= 2
 
-# One entry per run, plusargs joined by commas as the sign-off names them
+# Runs, with plusargs joined by commas as the sign-off names them
 TB_RUNS := test=smoke \
            test=random,seed=1 \
            test=random,seed=2 \
@@ -26,6 +26,7 @@ TB_SOURCES := tb/fle_tb.f $(shell grep -v '^+' tb/fle_tb.f) $(wildcard tests/cas
 
 tb-build: $(TB_BIN)
 
+# Build the testbench
 $(TB_BIN): $(TB_SOURCES)
 	@mkdir -p $(TB_DIR)
 	@echo "tb: building fle_tb in Verilator"
@@ -33,8 +34,8 @@ $(TB_BIN): $(TB_SOURCES)
 	  --top-module fle_tb -Mdir $(TB_DIR) -f tb/fle_tb.f > $(TB_DIR)/build.log 2>&1 \
 	  || { tail -30 $(TB_DIR)/build.log; exit 1; }
 
-# Run every entry. Verilator's own closing lines start with '- ' and are skipped
-# when the last line is looked for.
+# Run every entry. Lines starting with '- ' are skipped when the last line is
+# taken, because Verilator closes each log with lines of its own.
 tb-run: $(TB_BIN)
 	@mkdir -p $(TB_LOGS)
 	@failed=0; index=0; total=$(words $(TB_RUNS)); start=$$(date +%s.%N); \

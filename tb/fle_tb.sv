@@ -19,8 +19,8 @@ module fle_tb;
   localparam real CFG_PERIOD_NS = 2.0;
   localparam real CFG_SAMPLE_NS = 0.1;
 
-  // A reset reaches the lanes and the cfg ports through synchronizers and a
-  // pipeline, so keys and beats taken this soon after its assertion may be lost.
+  // Keys and beats taken within this many cycles of a reset's assertion may be lost,
+  // because the reset reaches the lanes and cfg ports through synchronizers and a pipeline.
   localparam int CORE_REACH_CYCLES = 12;
   localparam int CFG_REACH_CYCLES = 6;
 
@@ -115,8 +115,8 @@ module fle_tb;
 
   bit stop_requested = 1'b0;
 
-  // Stop through a process of its own, since finish_run reports through fail
-  // and the sign-off build rejects recursive functions.
+  // Request the stop instead of calling finish_run, which reports through fail,
+  // because the sign-off build rejects recursive functions.
   function automatic void fail(string message);
     errors++;
     $display("ERROR [%s] %t  %s", test_name, $realtime, message);
@@ -217,21 +217,21 @@ module fle_tb;
   longint lane_stalls [LANES];
   longint slice_writes [SLICES];
 
-  // Lanes: stimulus
+  // Lane stimulus
 
   int lane_duty = 0;
   int lane_hit_share = 0;
   int lane_same_key_share = 10;
   logic [15:0] lane_tag [LANES];
 
-  // The odd lane of a slice keeps offering a newly inserted key until it hits.
+  // Insert probe, offered on the odd lane of a slice until it hits
   bit probe_enabled = 1'b0;
   logic [SLICES-1:0] probe_active = '0;
   logic [319:0] probe_key [SLICES];
   logic [12:0] probe_flow [SLICES];
   realtime probe_last_beat [SLICES];
 
-  // Keys queued for a lane go first, each offered until it is taken
+  // Directed keys, each offered until it is taken
   logic [319:0] directed_keys [LANES][$];
 
   function automatic void drive_lane(int lane);
@@ -271,7 +271,7 @@ module fle_tb;
     monitor_core();
   end
 
-  // Lanes: monitor
+  // Lane monitor
 
   typedef struct {
     logic [319:0] key;
@@ -351,7 +351,7 @@ module fle_tb;
                      lane, entry.tag, entry.key, entry.accept_ns, options_text(entry), hit, flow));
     if (hit === 1'b1) hits_seen++;
 
-    // Time the insert from its last beat to the SRAM read of its first hit.
+    // Time the insert from its last beat to the SRAM read of its first hit
     if (probe_active[slice] && hit === 1'b1 && entry.key == probe_key[slice]
         && flow == probe_flow[slice]) begin
       real read_ns = entry.accept_ns + READ_EDGE * core_period_ns;
@@ -472,15 +472,15 @@ module fle_tb;
   endfunction
 
 
-  // Configuration stream: monitor
+  // Configuration stream monitor
 
   bit cfg_checks_on = 1'b0;
   int cfg_low_edges = 0;
   bit saw_cfg_backpressure = 1'b0;
 
-  // Set from a core reset's assertion until cfg_in_tready is seen high after its
-  // release. The hold reaches the decoder a few cfg_clk edges after the port falls,
-  // and a packet framed before then is lost with the flushed FIFO.
+  // Core reset pending, from a core reset's assertion until cfg_in_tready is
+  // seen high after its release. The hold reaches the decoder a few cfg_clk edges
+  // after the port falls, so a packet framed before then is lost with the flushed FIFO.
   bit core_reset_pending = 1'b0;
   int packets_cut = 0;
 
@@ -712,8 +712,8 @@ module fle_tb;
 
   // Resets
 
-  // Keys and commands in flight are lost to a core reset, and the tables are
-  // cleared, so every reference state becomes the reset state.
+  // Set every reference state to the reset state, because a core reset clears the
+  // tables and loses the keys and commands in flight.
   function automatic void core_reset_asserted();
     fle_model model = fresh_model();
     reset_in_run = 1'b1;
@@ -734,9 +734,8 @@ module fle_tb;
     probe_active = '0;
   endfunction
 
-  // The FIFOs are emptied and every response still on its way is dropped. The
-  // command in the engine still runs, so its state stays in the chain until the
-  // next response arrives.
+  // Drop every response still on its way. The command in the engine still runs,
+  // so its state stays in the chain until the next response arrives.
   function automatic void cfg_reset_asserted();
     foreach (expected[i]) begin
       expected[i].dropped = 1'b1;
@@ -769,7 +768,7 @@ module fle_tb;
     join
   endtask
 
-  // Configuration stream: stimulus
+  // Configuration stream stimulus
 
   logic [15:0] command_tag = 16'h0100;
   bit header_noise = 1'b0;
@@ -977,7 +976,7 @@ module fle_tb;
     join
   endtask
 
-  // The lanes come up after the table clear, the engine after the locator clear.
+  // Wait for the table and locator clears
   task automatic wait_ready();
     int waited = 0;
     while (key_ready !== 8'hFF) begin
@@ -1379,7 +1378,7 @@ module fle_tb;
     idle_lanes();
   endtask
 
-  // Both resets, from a random state, together, overlapping and swept over a transfer
+  // Both resets, overlapping and swept over a transfer
   task automatic random_inputs(int cycles);
     lane_duty = 50;
     for (int i = 0; i < cycles; i++) begin
@@ -1540,7 +1539,7 @@ module fle_tb;
     bist_fail_expect[slice] |= 18'd1 << (16 + int'(armed_half[1]));
   endtask
 
-  // CLEAR or BIST from idle: each lane of the slice must fall once and stay off to the end
+  // CLEAR or BIST from idle. Each lane of the slice must fall once and stay off until the end.
   task automatic maintenance_from_idle(logic [7:0] opcode, int slice);
     int falls [2] = '{0, 0};
     logic [1:0] previous;

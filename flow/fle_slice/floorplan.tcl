@@ -73,9 +73,10 @@ initialize_floorplan -site $::floorplan(site) \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# Place each bank pair: banks 0 and 1 in the south row, 2 and 3 in the north
-# row, pipeline 0 in the west half and pipeline 1 in the east half. The counter
-# macro is mirrored (MY) so that its pins face the pointer macro's.
+# Place the bank pairs
+# Banks 0 and 1 go in the south row and banks 2 and 3 in the north row, with
+# pipeline 0 in the west half and pipeline 1 in the east. The counter macro is
+# mirrored (MY) so that its pins face the pointer macro's.
 set column_x(0) [expr {$margin + $edge_column}]
 set column_x(1) [expr {$column_x(0) + $pair_width + $pair_column}]
 set column_x(2) [expr {$column_x(1) + $pair_width + $centre_column}]

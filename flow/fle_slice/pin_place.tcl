@@ -38,10 +38,10 @@ foreach bterm [$block getBTerms] {
             set region [format "bottom:%.3f-%.3f" [expr {$middle - 3}] [expr {$middle + 3}]]
         }
         res_* {
-            # Results leave at the ends of the north edge, clear of the
-            # locators that stand over a quarter and three quarters of the
-            # slice at the top. Under the locators they crowded the channel
-            # there, whose global route overflowed (run top-24).
+            # Keep the results at the ends of the north edge, clear of the
+            # top's locators over the quarter points of the slice. Under the
+            # locators they crowded the channel, and its global route
+            # overflowed (run top-24).
             set region [format "top:%.3f-%.3f" \
                 {*}[expr {[port_lane $base $bit] == 0 ? [list $keepout [expr {0.12 * $width}]] : [list [expr {0.88 * $width}] [expr {$width - $keepout}]]}]]
         }
@@ -52,9 +52,9 @@ foreach bterm [$block getBTerms] {
             set region [format "top:%.3f-%.3f" [expr {0.12 * $width + 1}] [expr {0.88 * $width - 1}]]
         }
         scan_in - scan_out {
-            # The routed slice's abstract blocks M4 to its edges, which left
-            # side pins with no access at the top (runs/top-12.rst), so the
-            # chains start and end on the south edge beside the clock.
+            # Start and end the chains on the south edge beside the clock.
+            # The routed slice's abstract blocks M4 up to its edges, which
+            # left side pins without access at the top (run top-12).
             set region [format "bottom:%.3f-%.3f" [expr {$middle - 4}] [expr {$middle + 4}]]
         }
         default {
@@ -64,6 +64,7 @@ foreach bterm [$block getBTerms] {
     dict lappend groups $region $name
 }
 
+# Place the pins by region
 dict for {region names} $groups {
     set_io_pin_constraint -pin_names $names -region $region
 }

@@ -7,7 +7,7 @@ set ::cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set ::cts(max_skew) 60
 set ::cts(hold_margin) 15
 
-# Routing, with hold repaired on the global route's wires to the tree's margin
+# Routing
 set ::route(adjustments) {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 set ::route(fill_cells) {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 set ::route(hold_margin) 15
@@ -16,6 +16,6 @@ set ::route(hold_margin) 15
 set ::final(setup_margin) 5
 set ::final(hold_margin) 10
 
-# The SRAMs keep the tree builder's own macro branches
+# Leave the SRAM clocks to the tree builder
 set ::cts(leaf_macros) {}
 set ::cts(macro_clock_pin) clk

@@ -17,25 +17,25 @@ set ::floorplan(utilization) 0.62
 set ::floorplan(macro_cell) fakeram_256x128
 set ::floorplan(macro_halo) 1.080
 
-# Macros stay on a grid that keeps their M4 pins on track (0.192 um in y) and
-# their edges on the site, M3 and M5 grids (0.432 um in x).
+# Keep the macros on a grid that puts their M4 pins on track (0.192 um in y)
+# and their edges on the site, M3 and M5 grids (0.432 um in x)
 set ::floorplan(macro_x_grid) 0.432
 set ::floorplan(macro_y_grid) 0.192
 
-# Bank pair: counter macro (MY) and pointer macro (R0) with their pin edges
-# facing one channel. The two macro rows span the slice's height, and the
-# logic lies in columns between the pairs: an edge column at each side, a
-# column between the two pairs of each pipeline half, and a centre column
-# between the halves. The core width left beside the macros and channels is
-# shared out by these fractions (edge, pair, centre).
+# Bank pairs and logic columns
+# Each bank pair is a counter macro (MY) and a pointer macro (R0) with their
+# pin edges facing one channel. The logic lies in an edge column at each side,
+# a column between the two pairs of each pipeline half and a centre column
+# between the halves. These columns share the free core width by the
+# fractions below (edge, pair, centre).
 set ::floorplan(channel) 8.0
 set ::floorplan(column_shares) {0.06 0.29 0.30}
 
-# A strip under the macro rows holds the key registers and the hash trees,
+# Keep a strip under the macro rows for the key registers and hash trees,
 # whose wires need horizontal layers. With the macro rows on the south edge,
 # the hash lay across the columns and crossed the macros on M6 alone, and the
-# global route overflowed by 22,147 tracks (run slice-13). Its height holds the
-# 2,731 um2 of cells that slice-10 placed south of its macro rows at 80%.
+# global route overflowed by 22,147 tracks (run slice-13). The strip holds the
+# 2,731 um2 of cells that run slice-10 placed south of its macro rows at 80%.
 set ::floorplan(south_strip) 17.0
 
 # Taps
@@ -50,9 +50,9 @@ set ::pins(edge_keepout) 2.0
 # Power
 set ::power(grid) flow/pdn_slice.tcl
 
-# The M5 strap pairs in each logic column are at most this far apart. The
+# Space the M5 strap pairs in each logic column at most this far apart. The
 # fixed 2.7 um pattern took so many M3 to M5 tracks that the detailed route
-# stalled at about 5,000 violations (runs/slice-09.rst).
+# stalled at about 5,000 violations (run slice-09).
 set ::power(m5_pitch) 5.4
 
 # Placement

@@ -101,6 +101,7 @@ proc place_lanes {items edge_y} {
     return [list [llength [concat {*}[dict values $matched]]] [llength [concat {*}[dict values $unmatched]]]]
 }
 
+# Place the key and result pins
 lassign [place_lanes $south 0] direct spread
 puts "pins: $direct key pins under their slice pins, $spread beside them"
 lassign [place_lanes $north $die_height] direct spread

@@ -4,18 +4,18 @@
 set ::cts(wire_layer) M5
 set ::cts(root_buffer) BUFx12_ASAP7_75t_L
 set ::cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-# Inside the engine the placed tree's skew took 90 to 118 ps off the worst
-# paths (runs/top-15.rst), so the top bounds it at 30 ps
+# Bound the skew at 30 ps. Inside the engine the placed tree's skew took 90
+# to 118 ps off the worst paths (run top-15).
 set ::cts(max_skew) 30
 
-# The tree builder clocked the locators 113 ps after the registers that capture
-# their read data (runs/top-15.rst). They hang on the registers' leaf nets instead.
+# Hang the locators on the leaf nets of the registers that capture their read
+# data. The tree builder clocked them 113 ps after those registers (run top-15).
 set ::cts(leaf_macros) {fakeram7_2048x39}
 set ::cts(macro_clock_pin) clk
 
-# Buffers at each slice's clock pin until the slice's mean register arrival
-# meets the top's, within the tolerance (ps). They stand in the south strip
-# under the slice.
+# Add buffers at each slice's clock pin until the slice's mean register
+# arrival meets the top's within the tolerance (ps). They are placed in the
+# south strip under the slice.
 set ::cts(block_clock) core_clk
 set ::cts(block_clock_pin) core_clk
 set ::cts(block_clock_buffer) BUFx2_ASAP7_75t_L
@@ -30,8 +30,8 @@ set ::cts(hold_margin) 15
 set ::cts(design_margin) 20
 
 # Routing
-# top-13 ended 36,911 tracks over a capacity reduced by 0.25 and still routed
-# with no violation, so the top keeps 0.15 of each layer free
+# Keep 0.15 of each layer free. Run top-13 ended 36,911 tracks over a capacity
+# reduced by 0.25 and still routed with no violation.
 set ::route(adjustments) {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set ::route(fill_cells) {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 
@@ -40,7 +40,7 @@ set ::route(shift_hold_repair) 1
 
 # Repair hold on the global route's wires to 5 ps and leave the rest of the
 # margin to the routed repair. At 15 ps, 4,496 hold buffers for 389 ends
-# overflowed the incremental route (runs/top-16.rst).
+# overflowed the incremental route (run top-16).
 set ::route(hold_margin) 5
 
 # Routed repair
@@ -51,8 +51,8 @@ set ::final(hold_margin) 10
 set ::final(design_margin) 10
 
 # Repair the nets of the held test ports in the routed repair as well, and
-# let it take small gains on a narrow miss. top-29 ended its routed repair
-# 1.1 ps short on one endpoint.
+# let it take small gains on a narrow miss. Run top-29 ended its routed
+# repair 1.1 ps short on one endpoint.
 set ::final(repair_held_ports) 1
 set ::final(close_narrow_miss) 1
 

@@ -63,9 +63,9 @@ foreach {clock chains} [list core_clk $::scan(core_chains) cfg_clk $::scan(cfg_c
     }
 }
 
-# Put a buffer behind each of these chains' scan inputs. The functional SDC
-# holds the scan inputs by case analysis, so the port buffering that follows
-# passes over them, and scan_in[32] reached its first flop bare (run top-19).
+# Buffer the scan input of each of these chains. The functional constraints
+# hold the scan inputs by case analysis, so the later port buffering skips
+# them, and scan_in[32] reached its first flop unbuffered (run top-19).
 set buffer_master [[ord::get_db] findMaster BUFx3_ASAP7_75t_SL]
 foreach index [concat $::scan(core_chains) $::scan(cfg_chains)] {
     set bterm [$block findBTerm scan_in\[$index\]]

@@ -31,23 +31,23 @@ set ::floorplan(channel_max) 12.0
 set ::floorplan(south_rows) 24
 set ::floorplan(macro_halo) 1.080
 
-# Outline as the floorplan check holds it. The specification asks for about
-# 2.5 to 1. Four slices of 203.31 x 193.86 um in a row under the upright
-# locators give 853.04 x 399.87 um, 2.13 to 1, and the die-area goal is
-# 358,000 um2.
+# Outline limits for the floorplan check. Four slices of 203.31 x 193.86 um
+# in a row under the upright locators give 853.04 x 399.87 um, 2.13 to 1,
+# against a die-area limit of 358,000 um2.
 set ::floorplan(min_aspect_ratio) 2.13
 set ::floorplan(slice_height) 193.86
 set ::floorplan(max_die_area) 358000
 
-# Macros are placed on a grid that keeps their pins on the M3, M5 and site grids
-# (0.432 um in x) and on the M4 and M6 tracks (0.192 um in y).
+# Keep the macro pins on the M3, M5 and site grids (0.432 um in x) and on the
+# M4 and M6 tracks (0.192 um in y)
 set ::floorplan(macro_x_grid) 0.432
 set ::floorplan(macro_y_grid) 0.192
 
-# Locators lie in the north strip: "rotated" puts them in two rows of four with
-# the update engine between the rows, "upright" in one row of eight.
-# Turned by 90 degrees, no pin of the locators could be reached by the router
-# (runs/top-01.rst), so they stand upright.
+# Locator style
+# The rotated style puts the locators of the north strip in two rows of four
+# with the update engine between the rows, the upright style in one row of
+# eight. Upright is used, because the router could reach no pin of the
+# locators turned by 90 degrees (run top-01).
 set ::floorplan(locator_style) upright
 set ::floorplan(rotated_below) 8.100
 set ::floorplan(rotated_between) 13.500
@@ -56,12 +56,12 @@ set ::floorplan(upright_above) 4.320
 
 # Width between the two middle locators, where the update engine lies. At
 # the quarter points of their slices they left it 90 um, and the engine's
-# 190 um of logic lay across both columns (runs/top-16.rst).
+# 190 um of logic lay across both columns (run top-16).
 set ::floorplan(engine_gap) 200.0
 
 # A channel under the locators for the engine's buses to the slices. The
 # locators block M1 to M4, and with only 4.32 um under them the engine's buses
-# had 4,390 tracks where 5,251 nets had to cross (runs/top-11.rst).
+# had 4,390 tracks where 5,251 nets had to cross (run top-11).
 set ::floorplan(upright_below) 24.000
 
 # Taps
@@ -84,8 +84,8 @@ set ::power(m7_slice_pitch) 5.4
 set ::power(m6_m7_cut_pitch) 0.078
 set ::power(m8_m9_cut_pitch) 0.114
 
-# M8 and M9 carry power only, so they are dense: straps of 1.8 um, VDD and
-# VSS in turn every 3 um or so. The kit allows M9 straps of at most 2 um
+# M8 and M9 carry power only, so their 1.8 um straps are dense, with VDD and
+# VSS alternating about every 3 um. The kit allows M9 straps of at most 2 um
 # (rule M9.W.5), which the 5.6 um pairs under each bump column broke (run
 # top-21), and wide straps need 1 um to the next.
 set ::power(m8_width) 1.800
@@ -94,22 +94,23 @@ set ::power(m9_width) 1.800
 set ::power(m9_pitch) 6.0
 
 # Placement
-# At 0.60 the engine packed itself against the channel under the locators,
-# and the global route asked for up to 380% of the tracks there (runs/top-17.rst)
+# Place at 0.50 density. At 0.60 the engine packed itself against the channel
+# under the locators, and the global route asked for up to 380% of the tracks
+# there (run top-17).
 set ::place(density) 0.50
 set ::place(padding) 0
 set ::place(threads) 4
 
 # Buffer wires longer than 120 um. The engine's request bus and the locators'
 # read data cross up to 500 um of the north strip, and left to timing repair
-# they stayed unbuffered with slews of 300 to 600 ps (runs/top-13.rst).
+# they stayed unbuffered with slews of 300 to 600 ps (run top-13).
 set ::place(max_wire_length) 120
 
 # Pull the registers at the locators' and the slices' pins to those pins.
 # Left free, the placer put the locators' read capture registers up to 408 um
-# from their macros (runs/top-15.rst) and the slices' answer registers up to
-# 409 um from their slices (runs/top-17.rst). A region between each pair's
-# macros congested the channel under them instead (runs/top-16.rst).
+# from their macros (run top-15) and the slices' answer registers up to 409 um
+# from their slices (run top-17). A region between each pair's macros
+# congested the channel under them instead (run top-16).
 set ::place(pin_net_weight) {fakeram7_2048x39 8 fle_slice 8}
 
 # Hold scan_en and test_mode off as the functional mode does. The top's scan

@@ -43,7 +43,7 @@ def main():
         except (ValueError, IndexError) as error:
             failures.append(f"cannot read {path}: {error}")
 
-    # Print area, keep-outs and clocks a level
+    # Print area, keep-outs and clocks of each level
     if levels:
         print(f"{'level':<11}{'layout':<34}{'cell um2':>10}{'free um2':>10}{'util %':>8}{'halo um':>9}{'in halo':>9}")
         for figures in levels:

@@ -1,12 +1,12 @@
 # Flat timing and supply drop maps
 
-# Run a timing session through the router. Up to four run side by side, so
-# each gets one thread. The session's folder is known only at run time, so
-# its log path stays a shell variable here.
+# Run a timing session through the router. The session's folder is known only
+# at run time, so its log path stays a shell variable here.
 flat_session = $(call layout_command,fle_top,scripts/flat_timing/flat_timing.tcl,$$FLAT_OUT/session.log)
 
 .PHONY: flat-timing flat-timing-test ir-maps ir-maps-test
 
+# Give each session one thread, as up to four run side by side
 flat-timing flat-timing-test: TOOL_THREADS = 1
 
 flat-timing:

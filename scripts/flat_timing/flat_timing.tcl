@@ -346,7 +346,7 @@ if {$stage eq "final"} {
     }
 }
 
-# Pick the path of least slack, one path per group being given
+# Pick the worst of the group paths
 proc worst_path {paths} {
     set worst [lindex $paths 0]
     foreach path $paths {

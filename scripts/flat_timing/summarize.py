@@ -45,7 +45,7 @@ def main():
     for session in sessions:
         folder = os.path.join(out_dir, session)
 
-        # Read the exit code and the summary, either missing is a failure
+        # Read the exit code and the summary, failing if either is missing
         try:
             with open(os.path.join(folder, "exit")) as exit_file:
                 code = int(exit_file.read().strip())

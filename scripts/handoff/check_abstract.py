@@ -266,7 +266,7 @@ def main():
     if grid_only:
         print(f"check-abstract: supply pins of the LEF that the DEF has as special nets without pins: {' '.join(grid_only)}")
 
-    # Put every pin shape of the layout on the same layer of the abstract, inside the outline
+    # Match layout pin shapes to the abstract
     compared = 0
     for name, pin in sorted(def_pins.items()):
         if name not in lef_pins:

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Read back the netlist, parasitics and constraints in the timer
+# Hand-off read-back
 
 set -uo pipefail
 cd "$(dirname "$0")/../.."

@@ -1,4 +1,4 @@
-# Static drop of the top's grid with the slices' own current spread
+# Static drop of the top's grid
 
 ASAP7_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 

@@ -5,8 +5,8 @@ import numpy as np
 import layout
 from ir_map import EMPTY, Picture, bin_max, drop_colours
 
-# Bins along the die's long side. Over a slice the nodes lie on its pins and
-# straps, 5.4 um apart a net, and finer bins leave empty rows between them.
+# Limit the bins along the die's long side. Over a slice the nodes of a net lie
+# on its pins and straps 5.4 um apart, and finer bins leave empty rows between them.
 MOST_BINS = 140
 
 

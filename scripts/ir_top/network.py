@@ -10,9 +10,9 @@ from layout import InputError
 # Points closer than this to a wire's outline lie on it (um)
 TOLERANCE = 0.0005
 
-# Node keys: a point on a wire is the wire's index and its place along the
-# wire in nm, and a point off every wire (a via's landing) is its layer and
-# place, stored negative
+# A node on a wire is keyed by the wire's index and its place along the wire in nm.
+# A node off every wire (a via's landing) is keyed by its layer and place, stored
+# negative.
 PLACE_BITS = 24
 LIMIT_NM = 1 << PLACE_BITS
 
@@ -299,9 +299,9 @@ class Network:
         if len(index):
             reduced = matrix[index][:, index].tocsc()
 
-            # Keep the fill-reducing order: without symmetric mode the pivoting
-            # undoes it, and the factor of the top's grid grew past minutes.
-            # COLAMD orders the routed top in a fifth of the minimum degree's time.
+            # Factor in symmetric mode, because otherwise the pivoting undoes the
+            # fill-reducing order and the top's grid takes many minutes. COLAMD orders
+            # the routed top in a fifth of the time that minimum degree takes.
             factor = splu(reduced, permc_spec="COLAMD", diag_pivot_thresh=0,
                           options={"SymmetricMode": True})
             self.drop[index] = factor.solve(self.current[index])

@@ -67,7 +67,7 @@ $(POWER_BUILD)/busy.saif: $(POWER_BUILD)/netlist.f $(POWER_BUILD)/windows.txt
 	@! grep -m 5 "^ERROR" $(POWER_BUILD)/busy_run.log || { echo "power: FAIL, the netlist run reported errors"; exit 1; }
 	@mv $@.new $@
 
-# Run to the bench's end, which is the end of the idle window, so that the run checks itself too
+# Run to the bench's end, which ends the idle window, so that the bench also checks the netlist
 $(POWER_BUILD)/idle.saif: $(POWER_BUILD)/netlist.f $(POWER_BUILD)/windows.txt
 	@start=$$(awk '$$1 == "idle_start_ps" {print $$2}' $(POWER_BUILD)/windows.txt); \
 	echo "power: netlist run to the bench's end, activity of the idle window from $$start ps"; \
@@ -124,7 +124,7 @@ layout-figures: $(FIGURES_BUILD)/fle_slice.figures $(FIGURES_BUILD)/fle_top.figu
 # Run each check on a bad input from tests/cases, where it must fail
 POWER_CASE_BUILD = build/power/cases
 
-# Run check $(1) with the settings $(2), log $(3): it must fail
+# Run check $(1) with settings $(2) and log $(3), and expect it to fail
 define expect_failure
 	@! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) $(2) > $(POWER_CASE_BUILD)/$(3).log 2>&1 \
 		|| { echo "power cases: $(1) passed on a bad input, see $(POWER_CASE_BUILD)/$(3).log"; exit 1; }

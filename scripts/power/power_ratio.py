@@ -90,7 +90,7 @@ def main():
                 failures.append(f"{name}: activity on {100 * share:.2f}% of the standard-cell pins, "
                                 f"less than {100 * args.min_annotated:.0f}%")
 
-        # Check the slices' gated clocks: running under load, stopped when idle
+        # Check that the slices' gated clocks run under load and stop when idle
         for slice_name in SLICES:
             key = f"gated_clock_{slice_name}"
             if key not in figures:

@@ -87,7 +87,7 @@ def read_saif(path):
                 duration = int(tokens[index + 2])
             index = end + 1
         elif groups and groups[-1] in ("NET", "PORT"):
-            # A net entry: its name, then (STATE value) groups
+            # Net entry with its name and (STATE value) groups
             end = index + 2
             states = []
             while tokens[end] == "(":

@@ -42,7 +42,7 @@ def main():
     for flavour in FLAVOURS:
         design[flavour] = top_counts[flavour] + args.slices * slice_counts[flavour]
 
-    # Print one row a netlist and one for the whole design
+    # Print a row per netlist and one for the whole design
     rows = [("fle_slice", slice_counts, slice_skipped, args.slice),
             ("fle_top own cells", top_counts, top_skipped, args.top),
             (f"design (top + {args.slices} x slice)", design, top_skipped + args.slices * slice_skipped, "")]

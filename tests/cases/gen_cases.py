@@ -136,11 +136,12 @@ def write_worst(path, new_key, residents, presets):
         for i, word in enumerate(words):
             beats.append((1 if i == len(words) - 1 else 0, word))
 
+    # Seed and clear the slice
     packet([header(OP_SEED, tag=1), SEEDS & ((1 << 64) - 1), (SEEDS >> 64) & ((1 << 64) - 1),
             SEEDS >> 128])
     packet([header(OP_CLEAR, tag=2)])
 
-    # one counter word for each preset bucket, since every bucket lies in a word of its own
+    # Pack the presets into counter words
     words = {}
     for bank, addr, offset, value in presets:
         words[(bank, addr)] = words.get((bank, addr), 0) | (value << (4 * offset))
@@ -150,6 +151,7 @@ def write_worst(path, new_key, residents, presets):
         packet([first, word & ((1 << 64) - 1), word >> 64])
         tag += 1
 
+    # Insert the residents, then the new flow
     index = 0
     for group in residents:
         for key, _, _ in group:

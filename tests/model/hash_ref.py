@@ -52,7 +52,7 @@ def packed_indices(key, seeds):
     return value
 
 
-# Known-answer keys and seed sets for tests/model/test_hash.sv
+# Known-answer keys and seeds
 KAT_KEYS = [
     0,
     1,

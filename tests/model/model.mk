@@ -13,7 +13,7 @@ $(MODEL_BUILD)/obj/Vmodel_tests: $(MODEL_SOURCES) $(MODEL_CASES)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
 		--top-module model_tests -Itests/cases -Mdir $(MODEL_BUILD)/obj $(MODEL_SOURCES)
 
-# Run every test and keep its log. The loop goes on after a failure so that all results are seen.
+# Run every test, keeping each log
 model-tests: $(MODEL_BUILD)/obj/Vmodel_tests
 	@failed=0; \
 	for test in $(MODEL_TESTS); do \

@@ -39,7 +39,7 @@ package model_test_pkg;
     endfunction
   endclass
 
-  // full state of one slice
+  // Full state of one slice
   class slice_snapshot;
     logic [127:0] counters [BANKS][WORDS];
     logic [127:0] pointers [BANKS][WORDS];
@@ -68,7 +68,7 @@ package model_test_pkg;
     endfunction
   endclass
 
-  // pass and fail bookkeeping
+  // Pass and fail bookkeeping
   class test_log;
     string name;
     int passed;
@@ -101,7 +101,7 @@ package model_test_pkg;
     endfunction
   endclass
 
-  // packet builders
+  // Packet builders
   function automatic logic [63:0] header(input logic [7:0] opcode, input int slice,
                                          input int index, input logic [15:0] tag);
     logic [63:0] beat = '0;

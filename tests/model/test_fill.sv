@@ -32,7 +32,7 @@ module test_fill;
       model.set_seeds(0, source.seeds());
       count = 0;
 
-      // insert until the first refusal
+      // Insert until the first refusal
       forever begin
         status = model.insert(0, 11'(count), source.key(), moved, bank, table_writes);
         if (status != ST_OK) break;
@@ -52,7 +52,7 @@ module test_fill;
       if (r % 50 == 0) $display("  run %0d: %0d flows, refused with %0d", r, count, status);
     end
 
-    // summary
+    // Report the fill
     sorted = fill;
     sorted.sort();
     $display("  fill over %0d seed sets: minimum %0d, median %0d, maximum %0d", RUNS, sorted[0],

@@ -24,7 +24,7 @@ module test_hash;
     32'h00000000, 32'h04c11db7, 32'h438e3ca6, 32'h0144fc88, 32'hd9535059
   };
 
-  // hash[0..4] of each key, then its packed indices, under each seed set
+  // hash[0..4] and packed indices of each key, per seed set
   localparam logic [31:0] KAT_HASH [2][KEYS][5] = '{
     '{'{32'haaaaaaaa, 32'haaaaaaaa, 32'haaaaaaaa, 32'haaaaaaaa, 32'haaaaaaaa},
       '{32'h715b1372, 32'h95456c13, 32'h122b5db2, 32'h84f151a7, 32'hfc8b1a1f},
@@ -54,7 +54,7 @@ module test_hash;
     logic [63:0] packed_indices;
     int mismatches;
 
-    // compare with the Python reference
+    // Compare with the Python reference
     mismatches = 0;
     for (int k = 0; k < KEYS; k++)
       if (fle_crc32(KAT_KEY[k], POLY[0]) != KAT_CRC0[k]) mismatches++;
@@ -81,7 +81,7 @@ module test_hash;
     for (int i = 0; i < SPREAD_KEYS; i++)
       keys[i] = source.key();
 
-    // count index differences between banks
+    // Count index differences between banks
     for (int b = 1; b < BANKS; b++) begin
       bit seen [logic [12:0]];
       for (int i = 0; i < SPREAD_KEYS; i++) begin
@@ -92,7 +92,7 @@ module test_hash;
       log.check(seen.num() > SPREAD_KEYS / 2, $sformatf("idx%0d is not idx0 plus a constant", b));
     end
 
-    // compare colliding pairs under two seed sets
+    // Compare colliding pairs under two seed sets
     begin
       bit pairs [2][string];
       int shared;

@@ -47,7 +47,7 @@ module test_malformed;
       status = model.insert(SLICE, 11'(i), source.key(), moved, bank, table_writes);
     $display("  slice %0d holds %0d flows", SLICE, model.flows(SLICE));
 
-    // early tlast on an INSERT
+    // Early tlast on an INSERT
     for (int early = 0; early < 5; early++) begin
       insert_beats(SLICE, 500 + early, source.key(), 16'(16'h1100 + early), beats);
       lasts_for(6, lasts);
@@ -59,7 +59,7 @@ module test_malformed;
       expect_status(log, model, beats, lasts, ST_MALFORMED, $sformatf("INSERT with tlast on beat %0d", early));
     end
 
-    // early tlast on SEED and PRESET
+    // Early tlast on SEED and PRESET
     beats = '{header(OP_SEED, SLICE, 0, 16'h1200), 64'h1, 64'h2};
     lasts = '{0, 0, 1};
     expect_status(log, model, beats, lasts, ST_MALFORMED, "SEED with tlast on beat 2");
@@ -67,7 +67,7 @@ module test_malformed;
     lasts = '{0, 1};
     expect_status(log, model, beats, lasts, ST_MALFORMED, "PRESET with tlast on beat 1");
 
-    // missing tlast: the next packet is dropped with it
+    // Missing tlast, which also drops the next packet
     insert_beats(SLICE, 600, source.key(), 16'h1400, beats);
     lasts_for(6, lasts);
     lasts[5] = 1'b0;
@@ -79,7 +79,7 @@ module test_malformed;
     lasts = '{0, 0, 0, 1};
     expect_status(log, model, beats, lasts, ST_MALFORMED, "DELETE without tlast, three beats dropped");
 
-    // unknown opcodes
+    // Unknown opcodes
     begin
       logic [7:0] unknown [4] = '{8'h00, 8'h09, 8'h7F, 8'hFF};
       foreach (unknown[i]) begin
@@ -92,7 +92,7 @@ module test_malformed;
       expect_status(log, model, beats, lasts, ST_BAD_OPCODE, "opcode 42 with tlast on its header");
     end
 
-    // a well-formed packet still works afterwards
+    // Check that a well-formed packet still works
     beats = '{header(OP_DELETE, SLICE, 5, 16'h1800)};
     lasts = '{1};
     log.check(model.packet(beats, lasts, table_writes)[15:8] == ST_OK && table_writes == 1,

@@ -11,8 +11,8 @@ module test_preset;
   localparam logic [3:0] SHARED_CHOSEN = 4'd2;
   localparam logic [3:0] UNCHOSEN = 4'd8;
 
-  // The control plane knows every flow of the slice, so it can give each flow a bucket
-  // that no other flow hashes to and steer it there with the starting counters.
+  // Give each flow a bucket that no other flow hashes to and steer it there with the
+  // starting counters. This works because the control plane knows every flow of the slice.
   task automatic run_once(input test_log log, input key_source source, input int run_number,
                           output int stored);
     fle_model model = new();
@@ -35,7 +35,7 @@ module test_preset;
 
     model.set_seeds(0, seeds);
 
-    // hash every flow
+    // Hash every flow
     foreach (sharers[b, x]) sharers[b][x] = 0;
     foreach (chosen_in_word[b, w]) chosen_in_word[b][w] = 0;
     for (int f = 0; f < FLOWS; f++) begin
@@ -47,7 +47,7 @@ module test_preset;
       end
     end
 
-    // visit flows with the fewest private buckets first
+    // Visit flows with the fewest private buckets first
     for (int options = 0; options <= BANKS; options++)
       for (int f = 0; f < FLOWS; f++) begin
         int count = 0;
@@ -56,7 +56,7 @@ module test_preset;
         if (count == options) order.push_back(f);
       end
 
-    // choose a private bucket in the least loaded word
+    // Choose a private bucket in the least loaded word
     for (int i = 0; i < FLOWS; i++) begin
       int f = order[i];
       int best = -1;
@@ -70,7 +70,7 @@ module test_preset;
       if (best >= 0) chosen_in_word[best][idx[f][best][12:5]]++;
     end
 
-    // otherwise take the bucket with the fewest sharers in a word with room
+    // Otherwise take the bucket with the fewest sharers in a word with room
     for (int f = 0; f < FLOWS; f++) begin
       int best = -1;
       if (!shared[f]) continue;
@@ -83,13 +83,13 @@ module test_preset;
       if (best >= 0) chosen_in_word[best][idx[f][best][12:5]]++;
     end
 
-    // starting counters
+    // Set the starting counters
     foreach (start[b, x]) start[b][x] = UNCHOSEN;
     for (int f = 0; f < FLOWS; f++)
       if (choice[f] >= 0)
         start[choice[f]][idx[f][choice[f]]] = shared[f] ? SHARED_CHOSEN : CHOSEN;
 
-    // preset every counter word
+    // Preset every counter word
     for (int b = 0; b < BANKS; b++)
       for (int w = 0; w < WORDS; w++) begin
         logic [127:0] word;
@@ -100,7 +100,7 @@ module test_preset;
         if (response[15:8] != ST_OK || table_writes != 1) $display("  PRESET %0d/%0d: %h", b, w, response);
       end
 
-    // insert every flow in random order
+    // Insert every flow in random order
     order.delete();
     for (int f = 0; f < FLOWS; f++) order.push_back(f);
     for (int i = FLOWS - 1; i > 0; i--) begin
@@ -127,7 +127,7 @@ module test_preset;
       $display("  run %0d: %0d refused with status %0d (%0d of them on a shared bucket)", run_number,
                refusals[s], s, failed_shared);
 
-    // look every flow up
+    // Look every flow up
     begin
       int misses = 0;
       logic hit;

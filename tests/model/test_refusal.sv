@@ -9,8 +9,7 @@ module test_refusal;
 
   localparam int SLICE = 1;
 
-  // Send one command and check that it is refused with the given status and leaves the
-  // slice exactly as it was.
+  // Send one command and check its refusal status and that the slice is unchanged
   task automatic expect_refusal(input test_log log, input fle_model model, input logic [63:0] beats [$],
                                 input logic [7:0] status, input string what);
     slice_snapshot initial_state = new(model, SLICE);
@@ -61,7 +60,7 @@ module test_refusal;
     int bank;
     int table_writes;
 
-    // populate the slice
+    // Populate the slice
     model.set_seeds(SLICE, DUPLICATE_SEEDS);
     for (int i = 0; i < 400; i++) begin
       status = model.insert(SLICE, 11'(i), source.key(), moved, bank, table_writes);
@@ -88,7 +87,7 @@ module test_refusal;
     insert_beats(SLICE, 1600, key, 16'h0303, beats);
     expect_refusal(log, model, beats, ST_COUNTER_FULL, "COUNTER_FULL");
 
-    // GROUP_FULL: five keys on distinct buckets of one bank 0 word
+    // GROUP_FULL from five keys on distinct buckets of one bank 0 word
     begin
       logic [319:0] group [logic [7:0]][$];
       logic [7:0] full_word;

@@ -26,7 +26,7 @@ module test_roundtrip;
 
     model.set_seeds(SLICE, source.seeds());
 
-    // insert through packets; a refusal leaves the key out
+    // Insert through packets, leaving refused keys out
     wrong = 0;
     movers_total = 0;
     for (int i = 0; i < COUNT; i++) begin
@@ -46,7 +46,7 @@ module test_roundtrip;
     log.check(model.flows(SLICE) == count && count > COUNT / 2, "the slice holds every stored flow");
     log.check(movers_total > 0, "residents moved during the fill");
 
-    // look up every key
+    // Look up every key
     wrong = 0;
     for (int i = 0; i < COUNT; i++) begin
       model.lookup(SLICE, keys[i], hit, flow_id);
@@ -61,7 +61,7 @@ module test_roundtrip;
     end
     log.check(wrong == 0, "unknown keys miss with flow ID 0");
 
-    // query reports the stored bank
+    // Check that query reports the stored bank
     wrong = 0;
     for (int i = 0; i < COUNT; i++) begin
       beats = '{header(OP_QUERY, SLICE, i, 16'h7000)};
@@ -71,7 +71,7 @@ module test_roundtrip;
     end
     log.check(wrong == 0, "QUERY gives the locator's state and bank");
 
-    // delete every other flow
+    // Delete every other flow
     wrong = 0;
     for (int i = 0; i < COUNT; i += 2) begin
       beats = '{header(OP_DELETE, SLICE, i, 16'h5000)};
@@ -91,7 +91,7 @@ module test_roundtrip;
     log.check(wrong == 0, "deleted flows miss and the others still hit");
     log.check(model.flows(SLICE) == count, "the slice holds the remaining flows");
 
-    // other slices are untouched
+    // Check that other slices are untouched
     wrong = 0;
     for (int s = 0; s < SLICES; s++)
       if (s != SLICE && model.flows(s) != 0) wrong++;
@@ -101,7 +101,7 @@ module test_roundtrip;
     end
     log.check(wrong == 0, "other slices stay empty");
 
-    // directed migration: two keys share a bank 0 bucket
+    // Directed migration of two keys sharing a bank 0 bucket
     begin
       fle_model pair_model = new();
       logic [319:0] first;

@@ -22,7 +22,7 @@ module test_worst;
     logic [12:0] flow_id;
     int misses = 0;
 
-    // replay the stream packet by packet
+    // Replay the stream packet by packet
     foreach (WORST_STREAM[i]) begin
       beats.push_back(WORST_STREAM[i][63:0]);
       lasts.push_back(WORST_STREAM[i][64]);
@@ -44,7 +44,7 @@ module test_worst;
     log.check(table_writes == WORST_TABLE_WRITES,
               $sformatf("the last insert costs %0d table write cycles", WORST_TABLE_WRITES));
 
-    // every flow still hits
+    // Check that every flow still hits
     foreach (keys[i]) begin
       model.lookup(WORST_SLICE, keys[i], hit, flow_id);
       if (!hit || flow_id != {2'(WORST_SLICE), 11'(i)}) misses++;

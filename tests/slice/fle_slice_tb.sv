@@ -130,7 +130,7 @@ module fle_slice_tb;
     $display("BENCH FAIL at edge %0d: %s", edge_count, message);
   endtask
 
-  // Hash exactly as the interface describes it
+  // Reference hash
   function automatic logic [31:0] mix(input logic [31:0] x);
     logic [3:0] sbox [16] = '{4'hC, 4'h5, 4'h6, 4'hB, 4'h9, 4'h0, 4'hA, 4'hD,
                               4'h3, 4'hE, 4'hF, 4'h8, 4'h4, 4'h7, 4'h1, 4'h2};

@@ -124,7 +124,7 @@ module fifo_tb;
     down_pop = !core_hold && !down_empty && chance(pop_share);
   end
 
-  // Check that every word read is newer than the last one, never stale or repeated
+  // Check that every word read is newer than the last
   always @(posedge cfg_clk) begin
     if (down_push) begin
       down_next <= down_next + 1;

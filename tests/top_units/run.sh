@@ -29,6 +29,7 @@ run_bench() {
     done
 }
 
+# Run the FIFO and decoder benches
 run_bench fifo_tb rtl/fle_sync.sv rtl/fle_reset_sync.sv rtl/fle_reset_bridge.sv rtl/fle_fifo_async.sv \
     tests/top_units/fifo_tb.sv
 run_bench decoder_tb rtl/fle_top_pkg.sv rtl/fle_sync.sv rtl/fle_fifo_async.sv rtl/fle_cfg_decoder.sv \

@@ -25,7 +25,7 @@ def write(name, text):
     print(f"make_cases: wrote {os.path.relpath(path)}")
 
 
-# Slice abstract: outline, scan pins on the west edge and M6 supply straps
+# Slice abstract
 def slice_lef():
     lines = [f"# {HEADER}", "VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;',
              "MACRO fle_slice", "  CLASS BLOCK ;", "  ORIGIN 0 0 ;", "  FOREIGN fle_slice 0 0 ;",
@@ -46,7 +46,7 @@ def slice_lef():
     write("fle_slice_case.lef", "\n".join(lines))
 
 
-# Settings: the real ones, with this abstract and a signal layer above the limit
+# Real settings with a signal layer above the limit
 def wrong_settings():
     text = f"""# {HEADER}
 source flow/fle_top/settings.tcl
@@ -60,30 +60,30 @@ set ::route(signal_layers) M2-M8
     write("wrong_settings.tcl", text)
 
 
-# Layout with every kind of miss the check looks for
+# Layout with every error the check looks for
 def wrong_def():
     components = []
     pins = []
     nets = []
 
-    # Slices: a wide channel after u_slice0, and u_slice2 turned
+    # Slices, with a wide channel after u_slice0 and u_slice2 rotated
     slice_x = [MARGIN, MARGIN + SLICE_W + 20.0, MARGIN + 2 * (SLICE_W + 11.88), MARGIN + 3 * (SLICE_W + 11.88)]
     for index, x in enumerate(slice_x):
         orient = "S" if index == 2 else "N"
         components.append(f"    - u_slice{index} fle_slice + FIXED ( {um(x)} {um(8.64)} ) {orient} ;")
 
-    # Locators: turned in two rows, as the rejected trial had them
+    # Locators, rotated and in two rows
     for index in range(8):
         slice_index, copy = divmod(index, 2)
         x = MARGIN + slice_index * (SLICE_W + 11.88) + 8.0
         y = 236.0 + copy * 40.0
         components.append(f"    - u_locator{index} fakeram7_2048x39 + FIXED ( {um(x)} {um(y)} ) W ;")
 
-    # Standard cells: a plain flop inside a locator halo, and one clear of it
+    # Standard cells, one flop inside a locator halo and one outside
     components.append(f"    - stray_flop DFFHQNx1_ASAP7_75t_L + PLACED ( {um(MARGIN + 8.0)} {um(235.52)} ) N ;")
     components.append(f"    - free_flop DFFHQNx1_ASAP7_75t_L + PLACED ( {um(300.024)} {um(400.14)} ) FS ;")
 
-    # Ports: a key bit on the north edge and the core clock in a corner
+    # Ports, a key bit on the north edge and the core clock in a corner
     def pin(name, direction, layer, x, y, vertical):
         half_w, half_h = (12, 42) if vertical else (42, 12)
         pins.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL\n"
@@ -93,7 +93,7 @@ def wrong_def():
     pin("core_clk", "INPUT", "M4", 0.042, 5.0, False)
     pin("key_flow[0]", "INPUT", "M5", 10.02, DIE_H - 0.042, True)
 
-    # Signal wire on M8, which is kept for power
+    # Route the key bit on M8, which is kept for power
     nets[-1] = nets[-1][:-2] + f" + ROUTED M8 ( {um(10.02)} {um(390.0)} ) ( {um(50.0)} * ) ;"
     for bit in range(SCAN_PORTS):
         pin(f"scan_in[{bit}]", "INPUT", "M4", 0.042, 20.0 + bit * 2.0, False)
@@ -101,7 +101,7 @@ def wrong_def():
 
     lines = [f"# {HEADER}", "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN fle_top ;",
              f"UNITS DISTANCE MICRONS {DBU} ;", f"DIEAREA ( 0 0 ) ( {um(DIE_W)} {um(DIE_H)} ) ;"]
-    # Two rows, bottom and top, are enough to span the core
+    # Write only the bottom and top rows, which are enough to span the core
     rows = int((DIE_H - 2 * MARGIN) / 0.27)
     sites = int((DIE_W - 2 * MARGIN) / 0.054)
     for row in (0, rows - 1):
@@ -109,7 +109,7 @@ def wrong_def():
         lines.append(f"ROW ROW_{row} asap7sc7p5t {um(MARGIN)} {um(MARGIN + 0.27 * row)} {orient} DO {sites} BY 1 STEP 54 0 ;")
     lines += [f"COMPONENTS {len(components)} ;"] + components + ["END COMPONENTS"]
     lines += [f"PINS {len(pins)} ;"] + pins + ["END PINS"]
-    # Supplies on M7 and M8 only, with no M9 straps under the bumps
+    # Supplies on M7 and M8 only, without M9 straps
     specials = []
     for net, use, x, y in (("VDD", "POWER", 12.0, 20.0), ("VSS", "GROUND", 17.0, 26.0)):
         specials.append(f"    - {net} ( * {net} ) + USE {use}\n"
@@ -120,7 +120,7 @@ def wrong_def():
     write("wrong_floorplan.def", "\n".join(lines))
 
 
-# Items that the check must report as failed
+# Expected failures
 def expected():
     items = [
         "routing/signal_top",

@@ -51,7 +51,7 @@ def main():
     flops = [instance for instance in module.instances if SCAN_FLOP.match(instance.cell)]
     driver = {instance.pins["QN"][0]: instance for instance in flops if instance.pins.get("QN")}
 
-    # Take the first flop in file order that is fed straight from another scan flop
+    # Pick the flop to break
     if args.case == "skip":
         target = next(instance for instance in flops if instance.pins["SI"][0] in driver)
         before = driver[target.pins["SI"][0]]
@@ -62,12 +62,14 @@ def main():
         target = next(instance for instance in flops if not instance.pins["SE"][0].startswith("'"))
         new_net, pin, note = "1'b0", "SE", f"SE of {target.name} tied low"
 
+    # Rewrite its connection
     first, last = statement_span(lines, target)
     text = "\n".join(lines[first:last + 1])
     match = connection(text, pin)
     text = text[:match.start(1)] + new_net + text[match.end(1):]
     lines[first:last + 1] = text.split("\n")
 
+    # Write the copy
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines))
