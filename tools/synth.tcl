@@ -29,8 +29,8 @@ foreach lef $env(SYNTH_MACRO_LEFS) {
 }
 flow_source $platform/setRC.tcl
 
-# Bar the platform's weak cells, the scan flops that layout swaps in, and
-# DFFHQx4, which has no scan twin
+# Bar the weak cells, the scan flops that layout swaps in, and DFFHQx4,
+# which has no scan equivalent
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_*}
 
 # Keep every register of the text with its own polarity, so that the
@@ -42,7 +42,7 @@ set_thread_count $env(SYNTH_THREADS)
 
 read_rtl -top $top {*}$env(SYNTH_SOURCES)
 
-# Leave the test ports free as in layout
+# Leave the test ports free, as the slice's layout does
 set free_test_ports 1
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
