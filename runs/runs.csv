@@ -52,3 +52,4 @@ top-37,2026-12-25,fle_top,routed repair (stopped after round 1),-83.0,-1232.6,13
 slice-21,2026-12-25,fle_slice,routed (key_ready budget 375 ps; 4 threads),-0.3,-0.3,10.5,2392,0,31917,6677
 top-42,2026-12-25,fle_top,engineering change (corner VSS straps c1; 4 threads),-10.2,-20.5,12.9,7161,13,201276,26044
 top-43,2026-12-25,fle_top,engineering change (slice-21 views and corner VSS straps v3; 4 threads),5.2,0.0,12.3,8889,0,201006,21683
+slice-23,2026-12-25,fle_slice,routed (slice-21 with cts max_skew 35 ps; 4 threads),-15.7,-49.7,14.2,1916,0,32009,5986

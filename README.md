@@ -94,8 +94,8 @@ something. Among them are these records:
 
 - `runs/top-40.rst`, this release's `make signoff` call
 - `runs/top-39.rst`, the first whole sign-off of the release layout
-- `runs/top-41.rst` to `runs/top-43.rst`, `runs/slice-21.rst` and
-  `runs/slice-22.rst`, the grid and `key_ready` trials after the release
+- `runs/top-41.rst` to `runs/top-43.rst` and `runs/slice-21.rst` to
+  `runs/slice-23.rst`, the grid and `key_ready` trials after the release
 - `runs/top-38.rst`, the engineering change
 - `runs/top-36.rst`, the sign-off of top-31 before the change
 - `runs/handoff-03.rst`, the hand-off views
@@ -159,7 +159,8 @@ These items are open, each with its figure and cause in `signoff/pending`:
   hides the miss from the top's flow and sign-off. A slice with its own
   375 ps `key_ready` budget passes flat timing (+5.78 ps, runs slice-21 and
   top-43), but fails port skew at its sign-off, 42.0 ps against 37.0 ps at
-  the table agent's write-data registers (run slice-22).
+  the table agent's write-data registers (run slice-22). A tighter skew
+  bound on its tree fixes that and costs 15 ps of setup (run slice-23).
 - The outline, 2.13 to 1 against about 2.5 to 1, after three outlines.
 - The flow's own setup slack at the top, -0.1 ps, where the sign-off reads
   +10.5 ps on the same layout.
