@@ -647,10 +647,11 @@ which you compute off line from the interface (Lookup function). For slice
    ``idx[b]`` in each bank ``b``.
 #. Choose one bucket for each flow. It must be a bucket that no other flow of
    the slice hashes to in that bank, in a counter word (``idx[b][12:5]``)
-   that holds fewer than four chosen buckets. Take the flows with the fewest
-   such buckets first, and among a flow's choices the least loaded word. A
-   flow with no such bucket takes the bucket with the fewest other flows, in
-   a word with room.
+   that holds fewer than four chosen buckets. Count each flow's private
+   buckets (those that no other flow of the slice hashes to in that bank)
+   once, before any choice, and take the flows with the fewest first. Among
+   a flow's choices take the least loaded word. A flow with no such bucket
+   takes the bucket with the fewest other flows, in a word with room.
 #. Set every counter of the slice's four banks. A bank holds 256 words of
    32 counters, with the counter at offset ``k`` in bits ``[4k+3:4k]``. Set
    a chosen bucket to 0, or to 2 if other flows hash to it as well, and

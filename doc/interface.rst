@@ -45,14 +45,15 @@ Top-level ports
      - 1
      -
      -
-     - core clock, 1.35 GHz (100 MHz in scan shift)
+     - core clock, 1.35 GHz (100 MHz in scan shift). The block is
+       specified at these rates only
    * - ``cfg_clk``
      - in
      - 1
      -
      -
      - configuration clock, 500 MHz, asynchronous to ``core_clk`` (100 MHz
-       in scan shift)
+       in scan shift). The block is specified at these rates only
    * - ``core_rst_n``
      - in
      - 1
@@ -217,6 +218,9 @@ latency is 9 cycles from idle and under load alike. Results of one lane come
 out in key order, one for each accepted key, with ``res_tag`` equal to the
 key's tag. A result lane has no backpressure.
 
+A lane may withdraw or change a key that has not been taken. Only the key
+and tag at the accepting edge count.
+
 ``key_ready[n]`` is 1 except in the cycles of the table below. The slice
 takes table write cycles and engine reads at an edge ``T`` and uses the SRAMs
 for them at ``T+5``. The lane is not ready in the cycle after edge ``T+1``,
@@ -295,8 +299,10 @@ checker must place each command between two port events:
 
 * A key accepted before the command's last beat is taken on ``cfg_in`` sees
   the tables without the command.
-* A key accepted after the command's response is first offered on
-  ``cfg_out`` sees them with the command and every earlier one done.
+* A key accepted at a ``core_clk`` edge after the ``cfg_clk`` edge at which
+  the command's response appears on ``cfg_out`` sees them with the command
+  and every earlier one done, while ``core_clk`` is at least as fast as
+  ``cfg_clk``.
 * A key accepted in between sees one or the other. The write cycles of one
   command lie in consecutive SRAM cycles in which no key is read, so a
   lookup sees a whole insert or none of it.
@@ -634,8 +640,11 @@ Engine time
 The engine holds each command for the ``core_clk`` cycles below, from the
 edge that takes it from the command FIFO to the edge that writes its
 response, and the commands behind it wait that long. The figures follow
-from the RTL. The clock crossings add about three cycles before and seven
-after, depending on the phase of the two clocks.
+from the RTL. ``R`` is the number of residents of the new flow's four
+buckets, ``M`` the number of them that move and ``P`` the largest number of
+changed pointer words in one bank, as in Lookup lanes. ``K`` counts the
+placements that a refused insert makes, the refused one included, with the
+new flow placed first and then each mover.
 
 .. list-table::
    :header-rows: 1
@@ -651,12 +660,15 @@ after, depending on the phase of the two clocks.
      - 7
    * - INSERT refused with COUNTER_FULL
      - 21
+   * - INSERT refused with DUPLICATE or GROUP_FULL
+     - ``22 + 3K`` without residents, ``R + 42 + 3K`` with them
    * - DELETE found
      - 22
    * - INSERT without residents
      - 29
    * - INSERT with residents
-     - longer, by the scan of the residents and three cycles per placement
+     - ``R + 48 + 4M + P``, for example 141 for the worst insert of
+       ``+test=worst_insert`` (``R = M = 16``, ``P = 13``)
    * - CLEAR
      - 2,059, nearly all of it the clear of the slice's locators (2,048
        writes)
@@ -664,8 +676,16 @@ after, depending on the phase of the two clocks.
      - 20,491, nearly all of it the March C- test of the locators
        (10 x 2,048 accesses)
 
-A lookup sees an INSERT the following number of cycles after the INSERT's
-last beat:
+The engine can take a command at the third ``core_clk`` edge after its last
+beat is taken on ``cfg_in``, or the fourth, and its response appears on
+``cfg_out`` at the third or fourth ``cfg_clk`` edge after the engine writes
+it, if no earlier response waits in the response FIFO or on ``cfg_out``.
+Which of the two edges it is depends on the phase of the two clocks. The engine takes the
+next waiting command at the edge after the one that writes a response, if
+the response FIFO has room.
+
+A lookup sees an INSERT that meets an idle engine the following number of
+cycles after the INSERT's last beat:
 
 .. list-table::
    :header-rows: 1
@@ -716,8 +736,8 @@ Where requests meet
        Lanes of the other slices keep running
    * - lookup while a SEED is in progress
      - a key accepted before the SEED's last beat uses the old seeds, a key
-       accepted after the response is offered uses the new ones, and a key
-       in between either. The seeds change at one edge for all lanes of the
+       accepted after the response appears on ``cfg_out`` (as in What a
+       lookup sees) uses the new ones, and a key in between either. The seeds change at one edge for all lanes of the
        slice
    * - PRESET during traffic
      - one table write cycle on both lanes of the slice, seen like any
@@ -787,11 +807,12 @@ Edges are ``core_clk`` edges counted from the assertion or the release of
 
 A key gets its result only if it was accepted at edge -4 or earlier, edge 0
 being the edge before edge 1. Every later key, up to the fall of
-``key_ready``, gets none. Every command in the FIFOs, the command in the
-engine and every response not yet on ``cfg_out`` are lost without a response,
-and so is a packet that completes before the decoder holds. A response beat
-already on ``cfg_out`` stays there until the host takes it, because the core
-reset does not reset the output register.
+``key_ready``, gets none. A response that the engine writes up to edge 4
+still goes out if it reaches ``cfg_out`` before the configuration side holds
+(edge 5, then two ``cfg_clk`` edges). Every other command and response is
+lost without a response, and so is a packet that completes before the
+decoder holds. A response beat already on ``cfg_out`` stays there until the
+host takes it, because the core reset does not reset the output register.
 
 Configuration reset
 ~~~~~~~~~~~~~~~~~~~
@@ -822,6 +843,11 @@ Every other response that the host has not taken before edge 5 is lost, and
 so is every command still in the command FIFO. Lookups, tables, locators and
 seeds are not touched. The engine takes new commands once the handshake is
 done and its running command is finished.
+
+In AXI4-Stream terms the stream's reset is the block's synchronized
+configuration reset, which reaches the ports at the edges of this table, not
+the ``cfg_rst_n`` pin. A beat taken before those edges is a transfer as
+usual.
 
 Both resets
 ~~~~~~~~~~~

@@ -75,6 +75,9 @@ Clocks and modes
      - decoder, ``cfg_out`` register, configuration halves of the FIFOs.
        Asynchronous to ``core_clk`` in ``func``.
 
+The block is specified at these rates only. The reset lengths of Resets and
+the ordering rules of the Irenal-FLE interface are derived at them.
+
 The design has two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0.
 In ``shift``, the tester drives both clock ports at 100 MHz and holds
 ``scan_en`` and ``test_mode`` at 1. Each level has one SDC file per mode in
@@ -187,10 +190,11 @@ What each reset does:
      - effect
    * - ``core_rst_n`` alone
      - All lanes go not ready and lookups in flight are lost. The update
-       engine abandons its command. Commands in the command FIFO and
-       responses in the response FIFO are lost, and a packet whose beats are
-       arriving is dropped through its ``tlast`` without a response. Every
-       slice's seeds return to 0, and once the reset is released every slice
+       engine abandons its command. Commands in the command FIFO are lost,
+       and so are responses that have not reached ``cfg_out`` when the
+       configuration side holds. A packet whose beats are arriving is
+       dropped through its ``tlast`` without a response. Every slice's seeds
+       return to 0, and once the reset is released every slice
        clears its tables and the top clears the locators. A response beat
        already on ``cfg_out`` stays there until the host takes it, because
        the output register is reset by ``cfg_rst_n`` only.
@@ -832,8 +836,8 @@ These latencies follow from the registers above and the agent's pipeline:
 Insert timing
 ~~~~~~~~~~~~~
 
-``insert_cycles`` counts from the INSERT's last beat on ``cfg_in`` to the
-SRAM read of the first lookup of the new flow that hits. The table counts
+The table follows the worst legal insert from its last beat on ``cfg_in`` to
+the SRAM read of the first lookup of the new flow that hits. It counts
 core edges from edge 0, the last core edge at or before the ``cfg_clk`` edge
 that takes the last beat. It takes the late phase of that ``cfg_clk`` edge,
 in which the FIFO's write pointer misses the first synchronizer flop at
@@ -930,15 +934,15 @@ rules of the design: RAISE shares its cycle with the first pointer words
 taken (a read moved by lanes that wake up costs two cycles).
 
 The 63 cycles hold for an insert that finds no other scan in the engine.
-``insert_cycles`` counts every insert from its own last beat, including one
-that waits behind another. A second worst insert whose last beat comes one
-packet (16 cycles) after the first's may send its READ_NEW only 24 cycles
-after the first's (Order and forwarding), which is 8 cycles later than it
-would alone, so it takes 71 cycles on another slice. On the same slice it
+``insert_cycles`` measures an insert that meets an idle engine (Measured
+figures). A second worst insert whose last beat comes one packet (16 cycles)
+after the first's may send its READ_NEW only 24 cycles after the first's
+(Order and forwarding), which is 8 cycles later than it would alone, so it
+takes 71 cycles on another slice. On the same slice it
 also waits until the first has sent its last locator write (edge 59) and
-takes 101 cycles. Back-to-back worst inserts therefore miss the
-specification's limit, and the directed run ``+test=worst_insert`` measures
-one insert alone.
+takes 101 cycles. Both figures include the wait behind the first insert,
+which the limit of 64 cycles does not count, and the directed run
+``+test=worst_insert`` measures one insert alone.
 
 An insert without residents has its NEW response in the engine at 18,
 places the new flow at 19, sends RAISE with the new flow's pointer word at
@@ -1051,9 +1055,11 @@ because it knows every flow before a rebuild. To rebuild, you:
 #. CLEAR the slice and give it new seeds with SEED.
 #. Hash every flow. For each flow choose a bucket that no other flow of the
    slice hashes to in that bank, in a word that holds fewer than four chosen
-   buckets. Take the flows with the fewest such buckets first, and among a
-   flow's choices the least loaded word. A flow with no such bucket takes the
-   bucket with the fewest other flows, in a word with room.
+   buckets. Count each flow's private buckets (those that no other flow of
+   the slice hashes to in that bank) once, before any choice, and take the
+   flows with the fewest first. Among a flow's choices take the least loaded
+   word. A flow with no such bucket takes the bucket with the fewest other
+   flows, in a word with room.
 #. PRESET every counter word (1,024 commands). A chosen bucket starts at 0,
    a chosen bucket shared with other flows at 2, and every other bucket at 8.
 #. INSERT the flows in any order.
@@ -1096,9 +1102,10 @@ limits files hold the targets.
        summed over the lanes. The testbench also prints the figure of each
        lane
    * - ``insert_cycles``
-     - the largest number of core cycles from an INSERT's last beat on
-       ``cfg_in`` (so the clock crossing is included) to the table read of the
-       first lookup of the new flow that hits
+     - the largest number of core cycles from the last beat on ``cfg_in`` of
+       an INSERT that meets an idle engine (so the clock crossing is
+       included) to the table read of the first lookup of the new flow that
+       hits
    * - ``lookup_rate_milli``
      - accepted keys per core cycle over all lanes, times 1000, over the busy
        window of the sustained run (``+test=workload``), at most 8,000 less

@@ -180,7 +180,9 @@ These known weaknesses are not covered by a failing check:
   flag it.
 - A PRESET or DELETE response leaves about six cycles before its table write
   lands. That keeps a 3-cycle margin at 500 MHz `cfg_clk` and 1.35 GHz
-  `core_clk`, and the margin shrinks with a faster `cfg_clk`.
+  `core_clk`. It falls as `core_clk` slows toward `cfg_clk` and turns
+  negative a little below it, so the interface's ordering rule (What a
+  lookup sees) holds only while `core_clk` is at least as fast as `cfg_clk`.
 - The slice's Liberty view counts its input budgets from the reference
   register's late arrival. It reads about 30 ps better on input setup and
   16 ps better on input hold than the slice's own netlist timed with its
