@@ -39,7 +39,9 @@ engineering change of top-38 (`41ef5ba4...`) byte for byte.
   37.0 ps), DRC on 688 of the die's 3,440 windows, LVS, routing, the grid,
   and the testbench and its planted fault on the netlists. The two IR items
   keep a reason starting 'tool:', because signoff 1.6d draws each slice at
-  one node. The update engine's two goals are missed.
+  one node, which run top-44 found again with the same figures on a
+  byte-identical rebuild of the layout. The update engine's two goals are
+  missed.
 - The project's own checks in the same call pass, except flat timing
   (-5.84 ps at `key_ready[2]`) and `make ir-top` (VSS 1.733% against 1.4%).
   The checks that pass are the flow gate, the floorplan check, equivalence
@@ -94,6 +96,7 @@ something. Among them are these records:
 
 - `runs/top-40.rst`, this release's `make signoff` call
 - `runs/top-39.rst`, the first whole sign-off of the release layout
+- `runs/top-44.rst`, the top's IR items run again on a rebuild of it
 - `runs/top-41.rst` to `runs/top-43.rst` and `runs/slice-21.rst` to
   `runs/slice-23.rst`, the grid and `key_ready` trials after the release
 - `runs/top-38.rst`, the engineering change
